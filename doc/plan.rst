@@ -1,0 +1,265 @@
+Kalymnos-BWF plan
+=================
+
+``bwf`` applies beam weights to two transmit layers and sends eight subcarriers
+to the DAC of one fiber of a millimeter-wave radio-over-fiber central unit. It
+also calibrates the gain and phase of each subcarrier by sending a stored chirp
+pilot during the TDD guard period and correlating what the ADC loopback
+returns. The central unit holds four of these blocks, one per fiber. The block
+is one flat level in ASAP7, clocked at 1.0625 GHz (941 ps). What is seen at
+its ports and registers is specified in *Kalymnos-BWF ports and registers*;
+this page gives the structure, the clocking, the floorplan and the budgets
+behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+     - clock
+   * - ``bwf_stream_in``
+     - AXI4-Stream slave, frame and slot counter, beam index capture, strobe and guard inputs, underflow count
+     - core
+   * - ``bwf_matrix``, ``bwf_column``
+     - ``COLUMNS`` complex 16x12 multiply columns in two stages, layer sum, rounding and saturation
+     - core
+   * - ``bwf_weights``
+     - folded-table banks A and B, shadow and active weight registers, bank swap
+     - core
+   * - ``bwf_fold``
+     - refold sequencer with one complex 12x16 multiplier, correction snapshot, swap request
+     - core
+   * - ``bwf_codebook``
+     - raw codebook, row staging buffer, APB row commit and fetch, fold reads
+     - core
+   * - ``bwf_cal``
+     - pilot store, burst sequencer, pilot times correction, three-lag correlator, loop update with a serial complex divide
+     - core
+   * - ``bwf_rx``
+     - capture registers and eight-entry asynchronous FIFO with Gray pointers
+     - rx, core
+   * - ``bwf_tx``
+     - output select (data, pilot, zero), lane registers, forwarded clocks
+     - core
+   * - ``bwf_apb``
+     - APB completer, four-phase handshakes, register file
+     - apb, core
+   * - ``bwf_sram_256x64``, ``bwf_clock_gate``, ``bwf_clock_buffer``, ``bwf_sync``, ``bwf_reset_sync``
+     - wrappers of the SRAM macro, the clock gate cell, the forwarded-clock buffer and the synchronizers
+     -
+
+Sample pipeline
+---------------
+
+With four columns, columns 0 and 1 take layers 0 and 1 of group 0, and columns
+2 and 3 the same for group 1. In frame phase ``p`` they compute subcarriers
+``p`` and ``4 + p``, so the eight words of a sample leave in four cycles. The
+pipeline is fixed by the latency bound of nine cycles to the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after acceptance
+     - stage
+   * - 0
+     - input register (acceptance)
+   * - 1
+     - operand register at the columns
+   * - 2, 3
+     - multiply stage 1 (partial products to carry-save) and stage 2 (complex
+       combine and final add, with the rounding constant in the carry-save add)
+   * - 4
+     - layer sum, rounding and saturation
+   * - 5
+     - output select, placed beside the lanes
+   * - 6
+     - TX lane register (first word), last word at 9
+
+Memories
+--------
+
+All 20 memories are the kit's ``fakeram_256x64`` behind ``bwf_sram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - contents
+     - written by
+     - read by
+   * - ``codebook0`` to ``codebook5``
+     - raw codebook, one 384-bit row per beam
+     - APB row commit
+     - fold engine, APB row fetch
+   * - ``bank_a0`` to ``bank_a5``, ``bank_b0`` to ``bank_b5``
+     - folded table, two banks of 256 rows
+     - fold engine, idle bank only
+     - shadow register, live bank only
+   * - ``pilot0``, ``pilot1``
+     - 2,048 pilot samples, four a word
+     - APB pilot commit
+     - burst sequencer, APB pilot fetch
+
+Macro ``m`` of a row holds bits ``64m + 63`` to ``64m``. The macro has no
+write mask, so the codebook is written through a 16-weight staging buffer and
+the pilot through a 64-bit staging word. Row commit, row fetch and the fold
+engine share the codebook in fixed slots of a 16-cycle period, so the fold
+engine is never stalled.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - tree target
+   * - ``core_clk``
+     - east pin
+     - 941 ps
+     - skew 80 ps, insertion 350 ps, over every register including the TX lanes
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - generated from ``core_clk`` on the output ports
+     - 941 ps
+     - lanes within ±40 ps of the forwarded clock at the pins, 50 ps lane to lane
+   * - ``rx_clk``
+     - east pin, asynchronous
+     - 941 ps
+     - skew 80 ps, insertion 350 ps at the capture registers
+   * - ``apb_clk``
+     - north pin
+     - 10 ns
+     -
+   * - ``scan_clk`` (mode ``shift``)
+     - the three clock ports
+     - 10 ns
+     -
+
+Crossings are the RX FIFO (Gray pointers through two-stage synchronizers,
+words qualified by them), the APB handshakes (four-phase level request and
+acknowledge through synchronizers, data held stable and qualified), the
+interrupt level, and the reset synchronizers. Each crossing is constrained by
+a maximum delay of one core period with hold cut, not by a false path.
+
+Every register has a synchronous reset from its domain's reset synchronizer,
+because no ASAP7 scan flop has an asynchronous reset. A synchronizer clears
+asynchronously and releases after two flops; two further plain flops then
+carry the reset to the logic, so that both assertion and release reach it
+through timed paths. Each reset also clears both ends of every crossing that
+its domain takes part in, so ``core_rst_n`` is synchronized into all three
+domains, ``rx_rst_n`` into rx and core, and ``apb_rst_n`` into apb and core.
+
+Full scan uses ``SDFHx*`` flops in sixteen chains, each within one clock
+domain and never ending on a synchronizer's first stage. Clock gates are
+``ICGx1`` cells behind ``bwf_clock_gate``, on the weight registers, the fold
+engine, the calibration unit, the register file and the matrix. The TX lane
+registers are not gated.
+
+TX timing
+---------
+
+The TX lane registers sit in one column at the east edge with equal output
+buffers and equal wire to their pins, clocked at the mean ``core_clk`` arrival
+like every other register. Each forwarded clock is taken from a leaf of the
+same column and delayed by a buffer chain that matches the lane register's
+clock-to-output (about 78 ps at SS and 39 ps at FF), so lanes and clock switch
+together at the pins at both corners.
+
+The window of ±40 ps loses the 30 ps setup and 8 ps hold uncertainty, which
+leaves lanes between 32 ps before and 10 ps after the clock edge. The chain is
+therefore sized so that the forwarded clock switches about 11 ps after the
+lanes at both corners. That puts the lanes in the middle of the remaining
+window, with 21 ps on each side for the skew of 33 lanes, their wire mismatch
+and the 5% OCV on the lane register and the chain. Each group's clock path is
+shared down to its last branch to keep that OCV small.
+
+The RX capture registers sit beside their pins on a local ``rx_clk`` tree
+whose insertion delay roughly equals the pin-to-register data delay, which
+centres the capture window of ±200 ps.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - throughput
+     - 2 subcarrier samples a cycle
+     - four columns, one complex product each, two layers per subcarrier; 8 subcarriers at 265.6 Msps
+   * - latency
+     - 9 cycles to the last word
+     - pipeline table above
+   * - logic stage at SS
+     - about 650 ps
+     - 941 − 30 uncertainty − 80 skew − 20 clock derate = 811 ps; less 81 ps clock to
+       output of SDFHx1, 27 ps setup and 21 ps for the synchronous reset gate leaves
+       682 ps, or 650 ps after the 5% data derate
+   * - SRAM read to register at SS
+     - about 520 ps
+     - 941 − 30 − 80 − 20 − 240 (218 ps clock to output with 10% derate for a
+       typical-only view) − 27 = 544 ps, less the 5% derate
+   * - SRAM input hold
+     - 50 ps at every corner
+     - room for about five hold buffers per input in each channel
+   * - refold
+     - 4,096 cycles
+     - 256 rows of 16 weights, one complex product a cycle
+   * - calibration burst
+     - ``L`` + 8,193 cycles plus the update
+     - 2,048 pilot frames of four cycles and the +1 lag
+   * - pins
+     - west 76, east 104, north 122
+     - stream 74 and front end 2; TX 68, RX 34, core clock and reset 2; APB 88 and test 34
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with the long edges north and south, sized for 53%
+starting utilization of the core by cells, taps and macros. A macro is 16.72 by
+42 um, so 20 macros take 14,045 um². A macro row is
+``10 x 16.72 + 5 x 12 + 4g`` um wide, where 12 um is the channel of a facing
+pair and ``g`` the gap at each of the four back-to-back joints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west strip
+     - stream input, frame counter, APB and register file in the north-west corner
+   * - south macro row, flush with the core edge
+     - five facing pairs, west to east: ``codebook2``/``codebook3``, ``codebook4``/``codebook5``,
+       ``bank_a0``/``bank_b0``, ``bank_a1``/``bank_b1``, ``bank_a2``/``bank_b2``
+   * - north macro row, flush with the core edge
+     - five facing pairs, west to east: ``codebook0``/``codebook1``, ``bank_a3``/``bank_b3``,
+       ``bank_a4``/``bank_b4``, ``bank_a5``/``bank_b5``, ``pilot0``/``pilot1``
+   * - central band
+     - fold engine in the west, columns 0 and 1 along the south banks, columns 2 and 3
+       along the north banks, output select and correlator in the east
+   * - east strip
+     - TX lane column (north half), RX capture and FIFO write side (south half)
+
+A facing pair is a macro mirrored about its vertical axis (pins east), the
+channel, and a macro in R0 (pins west). The two banks of one macro index always
+form a pair, so their read data meets in the channel, where the bank select and
+the shadow register bits of that macro are placed. Back-to-back macros have a
+hard placement blockage between them. Macro orientation is R0 or MY only,
+because the pins are on M4 on one vertical edge.
+
+Power grid and routing layers
+-----------------------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that are
+the block's supply pins. M5 straps over each macro reach its M4 supply pins.
+Via stacks from M6 to M8 pass M7 outside its reserved tracks. Signals use M2
+to M7. A third of the M7 tracks, in evenly spaced bands of routing blockage over
+the whole block, is reserved for the fiber-port buses. The static drop limit is
+3% of the supply on each rail, counting 3 mW per SRAM macro.
