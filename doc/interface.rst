@@ -249,7 +249,9 @@ A burst runs as follows.
 1. From the first frame boundary after the edge that samples the guard high,
    ``s_axis_tready`` stays low.
 2. The pilot starts with the first frame after the last word of the last
-   accepted sample has left the lanes, so no accepted sample is lost. Let
+   accepted sample has left the lanes, so no accepted sample is lost, and
+   no sooner than the first pilot word can be fetched and multiplied (about
+   ten cycles after the guard is sampled). Let
    ``t0`` be the edge that launches the first word of pilot frame 0.
 3. In pilot frame ``n`` (0 to 2,047), launched at edges ``t0 + 4n`` to
    ``t0 + 4n + 3``, every lane word is zero except that of subcarrier ``k``,
@@ -298,7 +300,10 @@ every cycle without testing for empty, so the delay from the pins to the
 correlator stays fixed until the next reset. That delay is ``F`` core cycles,
 where ``F`` is 5 or 6 depending on the phase of ``rx_clk``; the lag search of
 step 5 absorbs the difference, so ``L`` is set to the loopback delay from the
-TX lanes to the RX pins plus 5. A FIFO underflow or overflow increments
+TX lanes to the RX pins plus 5, and is at least 1. The core side flags an
+underflow when it sees no entry and an overflow when it sees six or more, and
+then restarts two entries behind the write pointer, so one event is counted
+once. A FIFO underflow or overflow increments
 ``RX_ERRORS``, sets ``IRQ_STATUS.RX_FIFO_ERROR`` and aborts a running burst.
 
 Registers
@@ -455,8 +460,11 @@ slot 0 while ``s_axis_tvalid`` was low, the guard was low, and a sample has
 been accepted since the last strobe. Gaps of TDD uplink periods, of bursts and
 of a disabled stream are therefore not counted.
 
-A write to ``CORR[k]`` takes effect at the next refold. A calibration update
-of ``c_k`` that completes after the write overwrites it.
+A write to ``CORR[k]`` takes effect at the next refold. A burst on
+subcarrier ``k`` uses the value of ``c_k`` taken when it starts, for the pilot
+and for the update, so an update overwrites a write made during its burst.
+When an update and a write to the same correction fall in the same cycle, the
+update wins.
 
 APB accesses
 ------------
@@ -487,8 +495,7 @@ it is released, two to four of its own clock edges after the input changes.
        counts, bank validity, beams, both ends of the APB handshakes and of
        the RX FIFO
      - an APB access under way, or started while the core is in reset,
-       completes with ``apb_pslverr`` high and no effect; the RX FIFO
-       restarts
+       completes with ``apb_pslverr`` high; the RX FIFO restarts
    * - ``rx_rst_n``
      - 20 ns
      - the RX capture and both ends of the RX FIFO
@@ -509,8 +516,14 @@ so the length only matters for the pulse width of their flip-flops.
 - The core acts on a request only after it has seen the request low since its
   own reset ended. A request left high from before a core reset is therefore
   never performed.
-- Staging buffers are cleared by a core reset and must be reloaded before a
-  commit.
+- A command whose request reached the core before the reset may already
+  have been performed when its access completes with ``apb_pslverr``, because
+  the two domains see the reset at different times. The error therefore means
+  that the outcome is unknown. Software reloads the staging buffers, which the
+  core reset has cleared, and repeats the command. The request itself is never
+  replayed by the block.
+- An access whose request reaches the core after the core reset has ended is
+  performed normally, even if the APB side has not yet seen that reset.
 - Codebook, bank and pilot memories keep their contents through every reset.
   After a core reset neither bank is valid, so the lanes carry zero words until
   a refold has been swapped in.
