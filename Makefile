@@ -1,6 +1,7 @@
 # Kalymnos-BWF implementation
 
 include flow/settings.mk
+include flow/backend.mk
 
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB
@@ -10,6 +11,10 @@ export UTILIZATION ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_CHANNEL MACRO_GAP EA
 export MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M7_BAND_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST_STAGE SETUP_MARGIN_PS
+export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
+export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER HOLD_MARGIN_PS
+export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
 OPENROAD = openroad -no_init -no_splash -exit
@@ -18,7 +23,7 @@ SCRIPTS = flow/scripts
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LVT_LIBS) $(SLVT_LIBS)
 COMMON = flow/settings.mk $(SCRIPTS)/load.tcl $(VIEWS) $(SDC_FUNC)
 
-.PHONY: all libs synth floorplan pdn global_place place flow-ci clean
+.PHONY: all libs libs_fast synth floorplan pdn global_place place cts global_route route gds eco clock-report tx-skew-report skew-report-test flow-ci clean
 
 all: place
 
@@ -53,6 +58,57 @@ place: global_place
 	@$(STAGE) place "$(RESULTS_DIR)/4_place.odb" \
 	  "$(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py $(RESULTS_DIR)/4_1_global_place.odb" \
 	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/place.tcl
+
+# Unpack the fast corner Liberty for repair and reports after the tree
+FAST_KIT_LIBS = $(foreach lib,$(FAST_LVT_LIBS) $(FAST_SLVT_LIBS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/$(notdir $(lib))*))
+libs_fast:
+	@$(STAGE) libs_fast "$(FAST_LVT_LIBS) $(FAST_SLVT_LIBS)" "$(FAST_KIT_LIBS)" "" -- \
+	  bash -c 'mkdir -p $(LIB_DIR) && for f in $(FAST_KIT_LIBS); do \
+	    case $$f in *.gz) gunzip -c $$f > $(LIB_DIR)/$$(basename $$f .gz) ;; *) cp $$f $(LIB_DIR)/ ;; esac; done'
+
+BACKEND = flow/settings.mk flow/backend.mk $(SCRIPTS)/corners.tcl $(VIEWS) $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(SDC_FUNC)
+
+cts: place libs_fast
+	@$(STAGE) cts "$(RESULTS_DIR)/5_cts.odb" \
+	  "$(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/forward.tcl $(RESULTS_DIR)/4_place.odb" \
+	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/cts.tcl
+
+global_route: cts
+	@$(STAGE) global_route "$(RESULTS_DIR)/6_1_global_route.odb" \
+	  "$(BACKEND) $(SCRIPTS)/global_route.tcl $(RESULTS_DIR)/5_cts.odb" \
+	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/global_route.tcl
+
+route: global_route
+	@$(STAGE) route "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
+	  "$(BACKEND) $(SCRIPTS)/route.tcl $(RESULTS_DIR)/6_1_global_route.odb" \
+	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
+
+gds: route
+	@$(STAGE) gds "$(RESULTS_DIR)/6_final.gds" \
+	  "flow/backend.mk $(SCRIPTS)/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(RESULTS_DIR)/6_final.def" "" -- \
+	  klayout -zz -r $(SCRIPTS)/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.gds
+
+# The ECO reads the routed database and writes its own, which the GDS is then streamed from
+eco: route
+	@$(STAGE) eco "$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def" \
+	  "$(BACKEND) $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_final.odb" \
+	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/eco.tcl
+
+# Clock and TX skew reports, one session a corner on the routed database
+REPORT_ODB ?= $(RESULTS_DIR)/6_final.odb
+CHECK_CORNERS = slow fast
+
+clock-report:
+	@for corner in $(CHECK_CORNERS); do \
+	  REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/clock_report.tcl || exit 1; done
+
+tx-skew-report:
+	@for corner in $(CHECK_CORNERS); do \
+	  REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/tx_skew_report.tcl || exit 1; done
+
+# Show that both reports fail on a doctored budget and on a damaged copy of the database
+skew-report-test:
+	bash flow/checks/tests/skew_reports.sh $(REPORT_ODB)
 
 # Continuous integration stops after global placement
 flow-ci: global_place

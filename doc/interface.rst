@@ -197,7 +197,9 @@ of its subcarrier, taken when the refold started.
 The beam is carried in ``s_axis_tuser`` of every accepted sample. The pending
 beam is the beam of the latest sample accepted before a symbol strobe, that
 is, at an edge earlier than the one that samples ``dfe_sym_strobe`` high. A
-sample accepted at the strobe's own edge belongs to the following strobe.
+sample accepted at the strobe's own edge belongs to the following strobe, both
+its beam and its weights: it is sent with the old set, and the first sample
+after the strobe is the next one accepted.
 
 At a strobe the block takes the pending beam and the bank that will then be
 live, and loads that row into the active weights at the edge that follows the
@@ -206,9 +208,16 @@ and every later one use the new set for all eight subcarriers; earlier
 samples use the old set for all eight. If a further strobe comes before any
 sample has been accepted, it replaces the first strobe's beam and bank.
 
+If the row is not in the shadow register at the copy edge, the active weights
+stay and the copy waits for the following strobe. With the stream running this
+cannot happen, because a beam accepted in one frame has had at least five
+cycles by the copy edge.
+
 While ``CTRL.STREAM_EN`` is 0, the active weights follow the latest accepted
 beam in the live bank without waiting for a strobe, so that the first samples
-after the stream is enabled use them.
+after the stream is enabled use them. The stream counts as disabled from the
+second cycle after ``STREAM_EN`` is cleared and once no accepted sample is in
+flight.
 
 Refold and bank swap
 --------------------
@@ -298,9 +307,11 @@ eight-entry asynchronous FIFO. Once both the RX and core resets have ended,
 the core side waits until two entries are visible and then takes one word
 every cycle without testing for empty, so the delay from the pins to the
 correlator stays fixed until the next reset. That delay is ``F`` core cycles,
-where ``F`` is 5 or 6 depending on the phase of ``rx_clk``; the lag search of
-step 5 absorbs the difference, so ``L`` is set to the loopback delay from the
-TX lanes to the RX pins plus 5, and is at least 1. The core side flags an
+where ``F`` is 4 or 5 depending on the phase of ``rx_clk``, and can change at
+each reset. ``L`` is set to the loopback delay from the TX lanes to the RX pins
+plus 5, and is at least 1. The lag search of step 5 then finds the true lag at
+offset −1 or 0, and still at +1 should the loopback be one cycle longer than
+programmed. The core side flags an
 underflow when it sees no entry and an overflow when it sees six or more, and
 then restarts two entries behind the write pointer, so one event is counted
 once. A FIFO underflow or overflow increments
@@ -335,7 +346,7 @@ write to a read-only register is ignored without an error.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - 0x0000_0700
      - 0 ``LIVE_BANK`` (0 = A), 1 ``LIVE_VALID``, 2 ``REFOLD_BUSY``,
        3 ``SWAP_PENDING``, 4 ``REFOLD_QUEUED``, 5 ``CAL_BUSY``,
        6 ``RX_RUNNING``, 10:8 ``CAL_NEXT``, 23:16 ``CALIBRATED``
@@ -436,6 +447,12 @@ write to a read-only register is ignored without an error.
      - RW
      - 0x4000_0000
      - correction ``c_k``, I in 31:16, Q in 15:0
+
+``STATUS.CAL_NEXT`` is the subcarrier of the next burst: the next set bit of
+``CAL_MASK`` after the last subcarrier, in cyclic order. The last subcarrier is
+7 after a core reset, so the first burst takes the lowest set bit, and
+``CAL_NEXT`` reads 7 while ``CAL_MASK`` is 0. ``STATUS.RX_RUNNING`` is 1 once
+the RX FIFO has started after both the RX and core resets.
 
 A ``COMMAND`` write with any other value in bits 2:0 completes with
 ``apb_pslverr`` high and does nothing.

@@ -68,11 +68,14 @@ pipeline is fixed by the latency bound of nine cycles to the last word.
      - input register (acceptance)
    * - 1
      - operand register at the columns
-   * - 2, 3
-     - multiply stage 1 (partial products to carry-save) and stage 2 (complex
-       combine and final add, with the rounding constant in the carry-save add)
+   * - 2
+     - multiply stage 1: weight select and partial products to carry-save,
+       one pair of vectors per real product
+   * - 3
+     - multiply stage 2: both layers and the rounding constant compressed to
+       one carry-save pair per subcarrier
    * - 4
-     - layer sum, rounding and saturation
+     - final add, with saturation chosen by a carry-select on the top bits
    * - 5
      - output select, placed beside the lanes
    * - 6

@@ -1,0 +1,176 @@
+Kalymnos-BWF design review
+==========================
+
+The plan was reviewed before the RTL was written, by reviewers who had only the
+requirements and the plan, and again later on a second reading. Each finding
+below gives the failing case, its severity, the fix that is now in the
+specification or the design, and the bench run, run record or script that
+covers it. Bench runs are named by their ``+test`` value.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Latency counted to the first word: an eight-stage pipeline puts the
+       words of subcarriers 3 and 7 on the lanes at edge 11, over the bound of
+       9, which only fits a count to the last word.
+     - serious
+     - Latency is counted to the last word. Saturation merges into the layer
+       sum and the output select into the stage beside the lanes, so the first
+       word leaves at edge 6 and the last at 9.
+     - ``workload`` (``FIGURE latency_cycles``, asserted constant; locked goal
+       at most 9)
+   * - R2
+     - The 780 ps stage budget left out clock skew, clock derate and the flop
+       cost. A path built to it misses by about 117 ps.
+     - serious
+     - Stage budget of about 650 ps of logic and wire, SRAM read to register
+       about 520 ps (plan, Budgets).
+     - placed timing at SS with the worst paths by stage
+       (runs, placement record)
+   * - R3
+     - Clocking the TX lane registers 78 ps early alone uses the 80 ps skew
+       budget of ``core_clk``.
+     - minor
+     - Lane registers at the mean arrival; the forwarded clock is delayed by a
+       chain matched to the clock-to-output.
+     - per-lane TX skew report at SS and FF; clock report over every register
+   * - R4
+     - Five facing pairs and both strips fill the whole core width, with no
+       room for gaps between back-to-back macros.
+     - minor
+     - Row width ``10 x 16.72 + 5 x 12 + 4g`` with the strips sized to the 53%
+       core.
+     - floorplan check in CI (utilization, macro rows, keep-outs)
+   * - R5
+     - Shadow validity tested at the strobe: a beam accepted one cycle before
+       the strobe finds the shadow not loaded yet and slips a whole symbol.
+     - serious
+     - The strobe takes the beam and the target bank; validity is tested at
+       the copy edge. A swap counts for a strobe only if it was pending at the
+       strobe's edge.
+     - ``beams`` (strobe 0 to 3 cycles after a TUSER change, refold ending 1 to
+       4 cycles before a strobe)
+   * - R6
+     - The gradient loop ``c += c(1 − e)/2^MU`` saturates and never turns for
+       loop phases from 120 to 240 degrees.
+     - serious
+     - ``c ← c + (c/e − c)/2^MU`` with a serial complex divide; the first
+       update after a reset takes the full step.
+     - ``calibration`` (loop phases 0, 90, 180 and 270 degrees); model self-test
+   * - R7
+     - A burst that switches the lanes at the next frame boundary overwrites
+       the two accepted samples still in the pipeline.
+     - serious
+     - TREADY drops at the first frame boundary after the guard rises; the
+       pilot starts after the last accepted sample has left the lanes.
+     - ``guard`` (guard rising in every slot while the stream runs)
+   * - R8
+     - Every burst frame, disabled-stream frame and uplink frame counted as an
+       underflow.
+     - minor
+     - An underflow needs TREADY high, TVALID low, the guard low and a sample
+       accepted since the last strobe.
+     - ``guard`` (count across a burst, an uplink gap, a disabled stream and
+       one real underrun)
+   * - R9
+     - An RX or core reset alone clears one FIFO pointer, so the reader can see
+       6 or 13 entries and read stale words.
+     - serious
+     - Either reset clears both pointers and holds both sides empty until both
+       are released; a running burst is aborted.
+     - ``rx_reset``, ``core_reset``
+   * - R10
+     - Toggle handshakes with one side reset replay or lose a command.
+     - serious
+     - Four-phase level handshakes; either reset clears both ends; the APB side
+       holds PREADY low until the acknowledge reads 0; the core acts only on a
+       request that it has seen low since its reset.
+     - ``apb_reset``, ``core_reset`` (reset in each cycle of a row commit, a
+       register write and a refold command, then an access in the first cycle
+       after the reset)
+   * - R11
+     - A late-resolving synchronizer at the empty boundary stalls one FIFO read
+       and shifts every later sample.
+     - minor
+     - The read side starts at two visible entries and then pops every cycle.
+     - ``rx_phase`` (``rx_clk`` phase swept over the period)
+   * - R12
+     - TREADY registered high completes a handshake at the edge that applies
+       the core reset.
+     - minor
+     - TREADY is gated by the timed core reset.
+     - ``core_reset`` (reset asserted in each cycle of a frame)
+   * - R13
+     - A weight copy at a frame boundary gives part of the previous sample the
+       new weight set.
+     - serious
+     - The copy is made at the edge after the acceptance edge of the first
+       sample accepted after the strobe.
+     - ``beams`` (every word against the model across beam changes and swaps,
+       strobe in each slot)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A TUSER value accepted at the strobe's own edge is prefetched into the
+       single shadow register before the copy, so the strobe applies the wrong
+       beam or none.
+     - serious
+     - The strobe freezes the target beam and bank until the copy; later TUSER
+       values are prefetched only after the copy.
+     - ``beams`` (beams A, B at samples 0 and 4 with the strobe at 4; the
+       sample at 8 uses A)
+   * - S2
+     - The reset synchronizer's output falls at an untimed point in the cycle,
+       so flops across the die can take the reset at different edges and write
+       a wrong codebook row or a mixed correction.
+     - serious
+     - Two plain flops after each synchronizer carry the reset to the logic, so
+       assertion and release are both timed paths.
+     - sign-off timing (the reset fan-out is timed in every mode and corner);
+       the reset runs of the bench
+   * - S3
+     - With 30 ps setup and 8 ps hold uncertainty, the ±40 ps TX window is
+       −32 to +10 ps, so aligning lanes and clock leaves about 2 ps late.
+     - serious
+     - The forwarded clock is aimed about 11 ps after the lanes at both
+       corners, with 21 ps each side for skew and OCV, and each group's clock
+       path is shared down to its last branch (plan, TX timing).
+     - per-lane TX skew report at SS and FF after the clock tree
+   * - S4
+     - An access interrupted by a core reset either reports success for a row
+       that was never written or commits a cleared staging buffer.
+     - serious
+     - The access completes with PSLVERR, the request is never resent, and the
+       specification says that the outcome is unknown and that the staging
+       buffer must be reloaded.
+     - ``core_reset``
+   * - S5
+     - A reset can move the RX FIFO delay by one cycle, so the correlator pairs
+       one word in four with the wrong chirp sample and the loop raises the
+       correction by about a third without a flag.
+     - serious
+     - The correlator accumulates at lags L−1, L and L+1 and uses the largest,
+       so each burst measures the lag again. ``CAL_RESULT`` reports the offset.
+     - ``calibration``, ``rx_phase`` (true lag at L−1 and L+1 gives the same
+       response)

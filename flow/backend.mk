@@ -1,0 +1,37 @@
+# Flow settings for bwf after placement
+
+# Fast corner Liberty, copied out of the kit and unpacked
+FAST_LIB_GROUPS = AO_%_FF_nldm_211120 INVBUF_%_FF_nldm_220122 OA_%_FF_nldm_211120 \
+                  SIMPLE_%_FF_nldm_211120 SEQ_%_FF_nldm_220123
+FAST_LVT_LIBS = $(patsubst %,$(LIB_DIR)/asap7sc7p5t_%.lib,$(subst %,LVT,$(FAST_LIB_GROUPS)))
+FAST_SLVT_LIBS = $(patsubst %,$(LIB_DIR)/asap7sc7p5t_%.lib,$(subst %,SLVT,$(FAST_LIB_GROUPS)))
+
+# Clock tree
+CLOCK_WIRE_LAYER = M5
+CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+CLOCK_CLUSTER_SIZE = 20
+CLOCK_CLUSTER_DIAMETER = 60
+MACRO_CLOCK_PIN = clk
+MAX_CLOCK_ROUTING_LAYER = M7
+
+# Forwarded clocks
+# The chain after each forwarding buffer is matched to the lane register's clock to output plus its
+# inverter, so the clock reaches the pin about 11 ps after the lanes at both corners.
+FORWARD_BUFFER = tx.forward*.buffer_cell
+FORWARD_GROUPS = tx_fclk0:tx0_* tx_fclk1:tx1_*
+FORWARD_CHAIN = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# Timing repair after the tree
+HOLD_MARGIN_PS = 5
+
+# Routing and fill
+ROUTING_ADJUSTMENT = 0.25
+FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Layout stream
+GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyp

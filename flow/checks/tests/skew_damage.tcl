@@ -1,0 +1,19 @@
+# Delay one forwarded clock in a copy of the database
+
+read_db $::env(GOOD_ODB)
+set block [ord::get_db_block]
+set slow_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set count 0
+foreach inst [$block getInsts] {
+  if { [string match tx_fclk0_chain* [$inst getName]] && [$inst getName] != "tx_fclk0_chain4" } {
+    $inst setDoNotTouch 0
+    $inst swapMaster $slow_master
+    puts "slowed [$inst getName] to HB4xp67_ASAP7_75t_L"
+    incr count
+  }
+}
+if { $count == 0 } {
+  puts "no forwarded clock chain found"
+  exit 1
+}
+write_db $::env(BAD_ODB)

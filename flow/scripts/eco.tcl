@@ -1,0 +1,100 @@
+# Timing ECO on the routed database
+source [file dirname [info script]]/corners.tcl
+
+set ::clock_tree_built 1
+load_stage 6_final.odb
+leave_out_lanes
+set block [ord::get_db_block]
+
+# Time on extracted parasitics, one annotation a corner
+define_process_corner -ext_model_index 0 $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_eco_before.spef
+foreach corner $::corners {
+  read_spef -corner $corner $results/7_eco_before.spef
+}
+report_corners eco_before
+
+# Leave the database as it is when nothing fails
+set failing 0
+foreach corner $::corners {
+  foreach side {-max -min} {
+    if { [sta::worst_slack -corner $corner $side] < 0 } {
+      incr failing
+    }
+  }
+}
+if { $failing == 0 } {
+  puts "ECO: no setup or hold violation remains, the routed database is written unchanged"
+  write_stage 7_eco
+  write_def $results/7_eco.def
+  exit
+}
+
+# Note every cell's master and place, so that only what repair changes is moved and rerouted
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the routed parasitics, with global routing kept incremental
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+
+# Legalize only new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "ECO: [llength $changed] cells new or resized"
+
+# Drop the wires of every net on a changed or moved cell, then route them again
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]] } {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: [dict size $rerouted] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Fill and write the new final database
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+check_supplies
+write_stage 7_eco
+write_def $results/7_eco.def
+
+# Report timing on parasitics extracted afresh
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/7_eco.spef
+foreach corner $::corners {
+  read_spef -corner $corner $results/7_eco.spef
+}
+report_corners eco

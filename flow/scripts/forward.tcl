@@ -1,0 +1,196 @@
+# Clock leaves, lane paths and forwarded clock chains
+
+# Return the nets of a clock tree that drive register clock pins, walking through buffers and inverters
+# but not through clock gates
+proc clock_leaf_nets {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        set leaf 1
+      } elseif { [regexp {^(BUF|INV)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if { $leaf } {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock a memory from its own copy of the nearest leaf buffer, placed at its clock pin
+# The copy hangs on the leaf buffer's input, so the memory is clocked with that leaf's registers
+# without a long wire from the leaf to the memory.
+proc hang_on_nearest_leaf {iterm leaves} {
+  set block [ord::get_db_block]
+  lassign [iterm_center $iterm] x y
+  set best "NULL"
+  set best_distance 0
+  foreach net $leaves {
+    lassign [iterm_center [driver_iterm $net]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[driver_iterm $best] getInst]
+  set name "clkbuf_[string map {. _} [[$iterm getInst] getName]]"
+  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  $iterm connect $net
+  return [list $best $best_distance]
+}
+
+# Return the cells from the lane port back to its register, output buffer first
+proc lane_path {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set cells {}
+  while { 1 } {
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      utl::error FLW 31 "lane $port has no driving register"
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      return $cells
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        lappend inputs $iterm
+      }
+    }
+    if { [llength $inputs] != 1 || [llength $cells] > 4 } {
+      utl::error FLW 32 "lane $port passes [[$inst getMaster] getName] [$inst getName], not a buffer or inverter"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
+# Add the delay chain and the lane output buffer between a forwarding buffer and its port
+proc build_forward_chain {port forward_inst masters} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [[$block findBTerm $port] getNet]
+  lassign [$forward_inst getLocation] x y
+  set output [$forward_inst findITerm Y]
+  set kept [$forward_inst isDoNotTouch]
+  $forward_inst setDoNotTouch 0
+  set cells {}
+  set index 0
+  foreach master_name $masters {
+    set master [$db findMaster $master_name]
+    if { $master == "NULL" } {
+      utl::error FLW 33 "no cell $master_name for the forwarded clock chain"
+    }
+    set net [odb::dbNet_create $block "${port}_chain$index"]
+    $output disconnect
+    $output connect $net
+    set inst [odb::dbInst_create $block $master "${port}_chain$index"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    set output [$inst findITerm Y]
+    lappend cells $inst
+    incr index
+  }
+  $forward_inst setDoNotTouch $kept
+  return $cells
+}
+
+# Return the leaf net that clocks most of the registers
+proc most_common_leaf {registers} {
+  set count [dict create]
+  foreach register $registers {
+    dict incr count [[[$register findITerm CLK] getNet] getName]
+  }
+  set most_name ""
+  set most 0
+  dict for {net_name lanes} $count {
+    if { $lanes > $most } {
+      set most_name $net_name
+      set most $lanes
+    }
+  }
+  return $most_name
+}
+
+# Give a group of registers a leaf of its own, a copy of a model leaf buffer on that buffer's input
+# Every register of the group and its forwarding buffer then share the whole clock path.
+proc group_leaf {name registers master input_net} {
+  set block [ord::get_db_block]
+  set count [dict create]
+  set x 0
+  set y 0
+  foreach register $registers {
+    dict incr count [[[$register findITerm CLK] getNet] getName]
+    lassign [$register getLocation] register_x register_y
+    incr x $register_x
+    incr y $register_y
+  }
+  set copy [odb::dbInst_create $block $master "clkbuf_$name"]
+  $copy setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $input_net
+  set net [odb::dbNet_create $block "clknet_$name"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+
+  # Remove leaf buffers left without a load
+  dict for {net_name lanes} $count {
+    set old [$block findNet $net_name]
+    if { [llength [$old getITerms]] == 1 } {
+      set driver [[driver_iterm $old] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+  }
+  return [list $net [dict size $count]]
+}
