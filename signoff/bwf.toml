@@ -93,33 +93,33 @@ sources.VDD = [
   ["M9", 11.520, 25.0],
   ["M9", 11.520, 75.0],
   ["M9", 11.520, 125.0],
-  ["M9", 60.416, 25.0],
-  ["M9", 60.416, 75.0],
-  ["M9", 60.416, 125.0],
-  ["M9", 109.312, 25.0],
-  ["M9", 109.312, 75.0],
-  ["M9", 109.312, 125.0],
-  ["M9", 158.208, 25.0],
-  ["M9", 158.208, 75.0],
-  ["M9", 158.208, 125.0],
-  ["M9", 207.104, 25.0],
-  ["M9", 207.104, 75.0],
-  ["M9", 207.104, 125.0],
-  ["M9", 256.000, 25.0],
-  ["M9", 256.000, 75.0],
-  ["M9", 256.000, 125.0],
+  ["M9", 59.648, 25.0],
+  ["M9", 59.648, 75.0],
+  ["M9", 59.648, 125.0],
+  ["M9", 107.776, 25.0],
+  ["M9", 107.776, 75.0],
+  ["M9", 107.776, 125.0],
+  ["M9", 155.904, 25.0],
+  ["M9", 155.904, 75.0],
+  ["M9", 155.904, 125.0],
+  ["M9", 204.032, 25.0],
+  ["M9", 204.032, 75.0],
+  ["M9", 204.032, 125.0],
+  ["M9", 252.160, 25.0],
+  ["M9", 252.160, 75.0],
+  ["M9", 252.160, 125.0],
 ]
 sources.VSS = [
-  ["M9", 32.768, 50.0],
-  ["M9", 32.768, 100.0],
-  ["M9", 81.664, 50.0],
-  ["M9", 81.664, 100.0],
-  ["M9", 130.560, 50.0],
-  ["M9", 130.560, 100.0],
-  ["M9", 179.456, 50.0],
-  ["M9", 179.456, 100.0],
-  ["M9", 228.352, 50.0],
-  ["M9", 228.352, 100.0],
-  ["M9", 277.248, 50.0],
-  ["M9", 277.248, 100.0],
+  ["M9", 32.384, 50.0],
+  ["M9", 32.384, 100.0],
+  ["M9", 80.512, 50.0],
+  ["M9", 80.512, 100.0],
+  ["M9", 128.640, 50.0],
+  ["M9", 128.640, 100.0],
+  ["M9", 176.768, 50.0],
+  ["M9", 176.768, 100.0],
+  ["M9", 224.896, 50.0],
+  ["M9", 224.896, 100.0],
+  ["M9", 273.024, 50.0],
+  ["M9", 273.024, 100.0],
 ]

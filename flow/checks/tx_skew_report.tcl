@@ -23,6 +23,14 @@ proc worst_slack {to side args} {
   return [get_property [lindex $paths 0] slack]
 }
 
+proc worst_slack_from {from side} {
+  set paths [find_timing_paths -from $from -path_delay $side]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 proc switching {port} {
   set pin [sta::get_port_pin $port]
   set rise [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
@@ -75,16 +83,15 @@ foreach group $::env(FORWARD_GROUPS) {
 # Take the capture margin of each RX lane as its worst setup and hold slack from the pin
 puts [format "%-13s %-6s %9s %9s %9s %8s" lane corner setup_ps hold_ps margin_ps verdict]
 foreach port [port_names rx_data*] {
-  set paths_max [find_timing_paths -from [get_ports $port] -path_delay max]
-  set paths_min [find_timing_paths -from [get_ports $port] -path_delay min]
+  # Read each slack at once, since the next search frees the paths of the last
+  set setup [worst_slack_from [get_ports $port] max]
+  set hold [worst_slack_from [get_ports $port] min]
   set verdict PASS
-  if { [llength $paths_max] == 0 || [llength $paths_min] == 0 } {
+  if { $setup == "" || $hold == "" } {
     puts [format "%-13s %-6s no timed path to a capture register %8s" $port $corner FAIL]
     incr failures
     continue
   }
-  set setup [get_property [lindex $paths_max 0] slack]
-  set hold [get_property [lindex $paths_min 0] slack]
   set margin [expr {min($setup, $hold)}]
   if { $margin < 0 } {
     set verdict FAIL

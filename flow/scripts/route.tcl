@@ -9,6 +9,7 @@ read_guides $results/6_1_global_route.guide
 # Route in detail on the global guides
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/antenna_route.rpt
+write_stage 6_2_route
 
 # Fill every free site of every row, leaving the taps in place
 filler_placement $::env(FILL_CELLS)

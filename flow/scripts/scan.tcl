@@ -130,8 +130,22 @@ proc stitch_scan_chains {chains} {
     dict incr shares $best
     incr given
   }
-  if { $given > $chains } {
-    utl::error FLW 31 "[dict size $domains] clock domains need more than $chains chains"
+
+  # Take back chains from the largest domain when the minimum of one a domain overshoots
+  while { $given > $chains } {
+    set best ""
+    set best_share 1
+    dict for {port share} $shares {
+      if { $share > $best_share } {
+        set best $port
+        set best_share $share
+      }
+    }
+    if { $best == "" } {
+      utl::error FLW 31 "[dict size $domains] clock domains need more than $chains chains"
+    }
+    dict incr shares $best -1
+    incr given -1
   }
 
   set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at SS with
+5% derate and 30 ps setup uncertainty; WNS and TNS are in ps. "core" is the
+``core_clk`` group alone; the TX lanes fail with ideal clocks until the clock
+stage builds the forwarded-clock chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (core)
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - place-01a
+     - RTL before its first commit, flow 4e24e07
+     - placement
+     - −112.0 (−92.9)
+     - −22,603
+     - not judged
+     - 0 (trial global route)
+     - not run
+     - 7,831 um²
+     - place-01.rst
+   * - place-01b
+     - as place-01a, second repair round
+     - placement
+     - −110.2 (−32.2)
+     - −6,395
+     - not judged
+     - 0
+     - not run
+     - 8,096 um²
+     - place-01.rst
+   * - backend-01
+     - RTL of an intermediate version, flow of 62cd39a
+     - detailed route, lost at fill
+     - −20.5 at global route
+     - −500
+     - SS +3.9, FF −0.8
+     - 0
+     - 0 router violations
+     - 7,725 um² at placement
+     - backend-01.rst
+   * - place-02
+     - RTL and flow of the commit that adds this row
+     - placement
+     - −110.2 (+20.1)
+     - −5,868
+     - not judged
+     - not run
+     - not run
+     - 7,291 um²
+     - place-02.rst
