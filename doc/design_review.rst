@@ -88,22 +88,22 @@ First review
      - serious
      - Either reset clears both pointers and holds both sides empty until both
        are released; a running burst is aborted.
-     - ``rx_reset``, ``core_reset``
+     - ``rx`` (RX reset alone and core reset alone, mid-stream and mid-burst)
    * - R10
      - Toggle handshakes with one side reset replay or lose a command.
      - serious
      - Four-phase level handshakes; either reset clears both ends; the APB side
        holds PREADY low until the acknowledge reads 0; the core acts only on a
        request that it has seen low since its reset.
-     - ``apb_reset``, ``core_reset`` (reset in each cycle of a row commit, a
-       register write and a refold command, then an access in the first cycle
-       after the reset)
+     - ``apb_reset`` (APB reset and core reset alone, swept across a row
+       commit, a register write and a refold command, then an access in the
+       first cycle after the reset)
    * - R11
      - A late-resolving synchronizer at the empty boundary stalls one FIFO read
        and shifts every later sample.
      - minor
      - The read side starts at two visible entries and then pops every cycle.
-     - ``rx_phase`` (``rx_clk`` phase swept over the period)
+     - ``rx`` (``rx_clk`` phase swept over the period in eight steps)
    * - R12
      - TREADY registered high completes a handshake at the edge that applies
        the core reset.
@@ -164,7 +164,7 @@ Second review
      - The access completes with PSLVERR, the request is never resent, and the
        specification says that the outcome is unknown and that the staging
        buffer must be reloaded.
-     - ``core_reset``
+     - ``apb_reset``
    * - S5
      - A reset can move the RX FIFO delay by one cycle, so the correlator pairs
        one word in four with the wrong chirp sample and the loop raises the
@@ -172,5 +172,5 @@ Second review
      - serious
      - The correlator accumulates at lags L−1, L and L+1 and uses the largest,
        so each burst measures the lag again. ``CAL_RESULT`` reports the offset.
-     - ``calibration``, ``rx_phase`` (true lag at L−1 and L+1 gives the same
-       response)
+     - ``calibration`` and ``rx`` (true lag at L−1 and L+1 gives the same
+       response, and the offset is found at every ``rx_clk`` phase)
