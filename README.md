@@ -62,6 +62,8 @@ command, which is the project's sign-off.
 | `bash tests/columns3/run.sh` | the three-column build against its schedule |
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
+`make ci` took 35 minutes on a clean clone of this machine (bench build and runs 12, mutants 14, flow through global placement and the checks the rest), over the 20 minutes aimed at.
+
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count, so a run repeats exactly. `build/` may be a
 link to a folder outside the checkout.
