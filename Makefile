@@ -12,8 +12,8 @@ export MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_
 export M7_BAND_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST_STAGE SETUP_MARGIN_PS
 export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER
-export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER HOLD_MARGIN_PS
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS CLOCK_GATE_CELL
+export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER HOLD_MARGIN_PS
 export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
@@ -79,20 +79,20 @@ global_route: cts
 	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/global_route.tcl
 
 route: global_route
-	@$(STAGE) route "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
+	@$(STAGE) route "$(RESULTS_DIR)/6_3_fill.odb" \
 	  "$(BACKEND) $(SCRIPTS)/route.tcl $(RESULTS_DIR)/6_1_global_route.odb" \
 	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
 
-gds: route
+# The ECO repairs what the routed database still misses and writes the final database
+eco: route
+	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
+	  "$(BACKEND) $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_3_fill.odb" \
+	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/eco.tcl
+
+gds: eco
 	@$(STAGE) gds "$(RESULTS_DIR)/6_final.gds" \
 	  "flow/backend.mk $(SCRIPTS)/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(RESULTS_DIR)/6_final.def" "" -- \
 	  klayout -zz -r $(SCRIPTS)/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.gds
-
-# The ECO reads the routed database and writes its own, which the GDS is then streamed from
-eco: route
-	@$(STAGE) eco "$(RESULTS_DIR)/7_eco.odb $(RESULTS_DIR)/7_eco.def" \
-	  "$(BACKEND) $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_final.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/eco.tcl
 
 # Clock and TX skew reports, one session a corner on the routed database
 REPORT_ODB ?= $(RESULTS_DIR)/6_final.odb

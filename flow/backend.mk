@@ -8,20 +8,29 @@ FAST_SLVT_LIBS = $(patsubst %,$(LIB_DIR)/asap7sc7p5t_%.lib,$(subst %,SLVT,$(FAST
 
 # Clock tree
 CLOCK_WIRE_LAYER = M5
-CLOCK_BUFFERS = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
-CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-CLOCK_CLUSTER_SIZE = 20
-CLOCK_CLUSTER_DIAMETER = 60
+CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL
+CLOCK_CLUSTER_SIZE = 30
+CLOCK_CLUSTER_DIAMETER = 80
+CLOCK_DELAY_BUFFER_DERATE = 1.0
+CLOCK_PIN_BUFFER = BUFx24_ASAP7_75t_SL
+CLOCK_PIN_BUFFER_PORTS = core_clk
+CLOCK_TREE_OPTIONS =
+CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 MACRO_CLOCK_PIN = clk
 MAX_CLOCK_ROUTING_LAYER = M7
 
 # Forwarded clocks
 # The chain after each forwarding buffer is matched to the lane register's clock to output plus its
-# inverter, so the clock reaches the pin about 11 ps after the lanes at both corners.
+# inverter, so the clock reaches the pin about 11 ps after the lanes at both corners. Its output
+# buffer is one size below the lanes' to move the clock about 4 ps later at SS, where the window
+# left by uncertainty and derates is narrowest.
 FORWARD_BUFFER = tx.forward*.buffer_cell
 FORWARD_GROUPS = tx_fclk0:tx0_* tx_fclk1:tx1_*
 FORWARD_CHAIN = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
 LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+LANE_INVERTER = INVx2_ASAP7_75t_SL
+FORWARD_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # Timing repair after the tree
 HOLD_MARGIN_PS = 5

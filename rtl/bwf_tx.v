@@ -66,10 +66,11 @@ module bwf_tx #(
   end
 
   // Launch the lanes
+  // Each group keeps its own frame register, beside its lanes
   reg [31:0] tx0_data_q;
-  reg        tx0_frame_q;
+  (* keep *) reg        tx0_frame_q;
   reg [31:0] tx1_data_q;
-  reg        tx1_frame_q;
+  (* keep *) reg        tx1_frame_q;
 
   always @(posedge clk) begin
     if (reset) begin

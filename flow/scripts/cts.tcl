@@ -27,10 +27,62 @@ foreach inst [get_cells $::env(FORWARD_BUFFER)] {
 }
 puts "Clock tree: [llength $macro_pins] memory clock pins and [llength $forward_pins] forwarding buffers taken off"
 
+# Buffer the clock at its pin
+# Without it the port's driver pulls an unbuffered wire from the east edge to the root of the tree.
+set pin_buffer_master [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)]
+foreach port_name $::env(CLOCK_PIN_BUFFER_PORTS) {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  set buffer [odb::dbInst_create $block $pin_buffer_master "${port_name}_pin_buffer"]
+  set buffered [odb::dbNet_create $block "${port_name}_buffered"]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min([$box xMin], [$core xMax] - [$pin_buffer_master getWidth])}]
+  set x [expr {max($x, [$core xMin])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$pin_buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: $port_name buffered at its pin by [$pin_buffer_master getName], [llength $loads] loads moved"
+}
+
+# Move each clock gate to the middle of its registers and size it up
+# Placed beside its enable logic, a small gate drove a long wire to the root of its own tree.
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [iterm_center $iterm] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+  }
+  $inst swapMaster $gate_master
+  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+  puts "Clock tree: [$inst getName] moved to the middle of its $loads registers"
+}
+global_connect
+detailed_placement
+
 # Build the trees
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -balance_levels -apply_ndr none
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -delay_buffer_derate $::env(CLOCK_DELAY_BUFFER_DERATE) -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)
 
 # Hang each memory on the nearest leaf of its clock's register tree
 foreach pair $macro_pins {
@@ -46,6 +98,8 @@ foreach pair $macro_pins {
 # nor buffer the cells after the register, because the forwarded clock is matched to them by hand.
 # The register itself stays free, so that hold repair can still buffer its data input.
 set lane_master [[ord::get_db] findMaster $::env(LANE_OUTPUT_BUFFER)]
+set inverter_master [[ord::get_db] findMaster $::env(LANE_INVERTER)]
+set scan_buffer_master [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]]
 set group_registers [dict create]
 foreach group $::env(FORWARD_GROUPS) {
   lassign [split $group :] port pattern
@@ -58,7 +112,61 @@ foreach group $::env(FORWARD_GROUPS) {
     set cells [lane_path [$bterm getName]]
     set register [lindex $cells end]
     lappend lanes [$bterm getName]
-    [lindex $cells 0] swapMaster $lane_master
+
+    # Remove buffers that placement repair left between the inverter and the output buffer
+    set inverter [lindex $cells end-1]
+    if { ![string match INV* [[$inverter getMaster] getName]] } {
+      utl::error FLW 36 "lane [$bterm getName] has no inverter after its register"
+    }
+    foreach extra [lrange $cells 1 end-2] {
+      if { ![string match BUF* [[$extra getMaster] getName]] } {
+        utl::error FLW 35 "lane [$bterm getName] passes [[$extra getMaster] getName] [$extra getName]"
+      }
+      odb::dbInst_destroy $extra
+    }
+    set output_buffer [lindex $cells 0]
+    set input [$output_buffer findITerm A]
+    set old_net [$input getNet]
+    $input disconnect
+    $input connect [[$inverter findITerm Y] getNet]
+    if { [llength [$old_net getITerms]] + [llength [$old_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+    $output_buffer swapMaster $lane_master
+    $inverter swapMaster $inverter_master
+
+    # Line the lane up beside its pin, so every lane has the same short wires
+    set box [$bterm getBBox]
+    set lane_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set lane_x [[$block getCoreArea] xMax]
+    foreach inst [list $output_buffer $inverter $register] {
+      set lane_x [expr {$lane_x - [[$inst getMaster] getWidth]}]
+      $inst setLocation $lane_x $lane_y
+    }
+
+    # Drive the scan chain from a buffer of its own
+    # The next flop of the chain can lie far away, and its wire on the register output would slow
+    # this lane alone.
+    set lane_net [[$register findITerm QN] getNet]
+    set scan_loads {}
+    foreach iterm [$lane_net getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getInst] != $inverter } {
+        lappend scan_loads $iterm
+      }
+    }
+    if { [llength $scan_loads] > 0 } {
+      set name "[string map {[ _ ] _} [$bterm getName]]_scan_buffer"
+      set scan_buffer [odb::dbInst_create $block $scan_buffer_master $name]
+      set scan_net [odb::dbNet_create $block $name]
+      [$scan_buffer findITerm A] connect $lane_net
+      [$scan_buffer findITerm Y] connect $scan_net
+      foreach iterm $scan_loads {
+        $iterm disconnect
+        $iterm connect $scan_net
+      }
+      $scan_buffer setLocation $lane_x $lane_y
+      $scan_buffer setPlacementStatus PLACED
+    }
   }
   global_connect
   foreach bterm [$block getBTerms] {
@@ -96,7 +204,7 @@ foreach group $::env(FORWARD_GROUPS) {
   lassign [group_leaf "${port}_lanes" $registers $model_master $model_input] leaf leaf_count
   set forward_inst [[driver_iterm [[$block findBTerm $port] getNet]] getInst]
   [$forward_inst findITerm A] connect $leaf
-  set chain [build_forward_chain $port $forward_inst [concat $::env(FORWARD_CHAIN) $::env(LANE_OUTPUT_BUFFER)]]
+  set chain [build_forward_chain $port $forward_inst [concat $::env(FORWARD_CHAIN) $::env(FORWARD_OUTPUT_BUFFER)]]
   global_connect
   foreach inst [concat $forward_inst $chain] {
     $inst setDoNotTouch 1

@@ -2,16 +2,16 @@
 source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
-load_stage 6_final.odb
+load_stage 6_3_fill.odb
 leave_out_lanes
 set block [ord::get_db_block]
 
 # Time on extracted parasitics, one annotation a corner
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/7_eco_before.spef
+write_spef $results/6_eco_before.spef
 foreach corner $::corners {
-  read_spef -corner $corner $results/7_eco_before.spef
+  read_spef -corner $corner $results/6_eco_before.spef
 }
 report_corners eco_before
 
@@ -26,8 +26,9 @@ foreach corner $::corners {
 }
 if { $failing == 0 } {
   puts "ECO: no setup or hold violation remains, the routed database is written unchanged"
-  write_stage 7_eco
-  write_def $results/7_eco.def
+  write_stage 6_final
+  write_def $results/6_final.def
+  write_verilog $results/6_final.v
   exit
 }
 
@@ -88,13 +89,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 check_supplies
-write_stage 7_eco
-write_def $results/7_eco.def
+write_stage 6_final
+write_def $results/6_final.def
+write_verilog $results/6_final.v
 
 # Report timing on parasitics extracted afresh
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/7_eco.spef
+write_spef $results/6_final.spef
 foreach corner $::corners {
-  read_spef -corner $corner $results/7_eco.spef
+  read_spef -corner $corner $results/6_final.spef
 }
 report_corners eco

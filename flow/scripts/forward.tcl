@@ -51,9 +51,9 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Clock a memory from its own copy of the nearest leaf buffer, placed at its clock pin
-# The copy hangs on the leaf buffer's input, so the memory is clocked with that leaf's registers
-# without a long wire from the leaf to the memory.
+# Clock a memory from its own copy of the nearest leaf buffer, placed beside that buffer
+# The copy hangs on the leaf buffer's input, so the memory is clocked with that leaf's registers.
+# Placed beside the leaf, the copy adds no wire to the net above, whose other leaves keep their timing.
 proc hang_on_nearest_leaf {iterm leaves} {
   set block [ord::get_db_block]
   lassign [iterm_center $iterm] x y
@@ -70,7 +70,8 @@ proc hang_on_nearest_leaf {iterm leaves} {
   set leaf_buffer [[driver_iterm $best] getInst]
   set name "clkbuf_[string map {. _} [[$iterm getInst] getName]]"
   set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  $copy setLocation $x $y
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $copy setLocation $leaf_x $leaf_y
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   set net [odb::dbNet_create $block $name]

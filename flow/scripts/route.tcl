@@ -17,20 +17,5 @@ check_placement
 global_connect
 check_supplies
 
-# Write the final database before extraction, which drops the router's patches
-write_stage 6_final
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-
-# Report timing on extracted parasitics
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-foreach corner $::corners {
-  read_spef -corner $corner $results/6_final.spef
-}
-report_corners final
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $reports/final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
-  > $reports/final_hold.rpt
+# Write the filled database
+write_stage 6_3_fill
