@@ -53,27 +53,54 @@ foreach port_name $::env(CLOCK_PIN_BUFFER_PORTS) {
   puts "Clock tree: $port_name buffered at its pin by [$pin_buffer_master getName], [llength $loads] loads moved"
 }
 
-# Move each clock gate to the middle of its registers and size it up
-# Placed beside its enable logic, a small gate drove a long wire to the root of its own tree.
+# Split each large clock gate into copies, each in the middle of a compact group of its registers
+# One gate over registers spread across the die left a tree whose last level was a wide star. A copy
+# shares the gate's enable and test inputs, so the function is unchanged.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set gates {}
 foreach inst [$block getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
-    continue
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    lappend gates $inst
   }
-  set x 0
-  set y 0
-  set loads 0
+}
+foreach inst $gates {
+  set loads {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
-      lassign [iterm_center $iterm] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      incr loads
+      lappend loads [list $iterm {*}[iterm_center $iterm]]
     }
   }
+  set groups [split_by_place $loads $::env(CLOCK_GATE_SINKS)]
   $inst swapMaster $gate_master
-  $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
-  puts "Clock tree: [$inst getName] moved to the middle of its $loads registers"
+  set index 0
+  foreach group $groups {
+    if { $index == 0 } {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master "[$inst getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$inst getName]_copy$index"]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    $gate setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  puts "Clock tree: [$inst getName] over [llength $loads] registers, [llength $groups] gates"
 }
 global_connect
 detailed_placement

@@ -195,3 +195,22 @@ proc group_leaf {name registers master input_net} {
   }
   return [list $net [dict size $count]]
 }
+
+# Cut a list of {item x y} in halves across the longer side of its box until no part is larger than limit
+proc split_by_place {items limit} {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
