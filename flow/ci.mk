@@ -29,7 +29,7 @@ ci:
 	  fi; \
 	}; \
 	set -o pipefail; \
-	step signoff-function $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci; \
+	step signoff-function $(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci; \
 	step flow $(MAKE) --no-print-directory flow-ci; \
 	step signoff-early $(SIGNOFF) --early $(PLACED_ODB) --out build/signoff-early; \
 	step floorplan-check $(MAKE) --no-print-directory floorplan-check; \

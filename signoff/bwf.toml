@@ -3,10 +3,13 @@ include = "signoff/bwf.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/bwf"
+
 [files]
-synth = "build/bwf/1_synth.v"
-odb = "build/bwf/6_final.odb"
-gds = "build/bwf/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -818,6 +818,7 @@ module bwf_tb;
   logic [7:0]  beam_event_value [$];
   longint      hole_edge = -1;
   longint      stop_edge = -1;
+  longint      restart_edge = -1;
 
   task automatic drive_next(input bit accepted);
     int choice;
@@ -833,7 +834,7 @@ module bwf_tb;
             stream_beam = beam_event_value.pop_front();
             void'(beam_event_edge.pop_front());
           end
-          if (upcoming == hole_edge || (stop_edge >= 0 && upcoming >= stop_edge)) begin
+          if (upcoming == hole_edge || (stop_edge >= 0 && upcoming >= stop_edge && (restart_edge < 0 || upcoming < restart_edge))) begin
             next_tvalid = 1'b0;
           end else if (stream_mode == 1 || ($urandom % 100) >= gap_percent) begin
             next_tvalid = 1'b1;
@@ -880,6 +881,19 @@ module bwf_tb;
     s_axis_tuser = next_tuser;
     dfe_sym_strobe = next_strobe;
     dfe_tdd_guard = next_guard;
+  end
+
+  // Check the forwarded clocks in the middle of each phase of core_clk
+  always @(posedge core_clk) begin
+    #(real'(core_high_ps) * 0.0005);
+    if (core_phase != 4 && (tx_fclk0 !== 1'b1 || tx_fclk1 !== 1'b1))
+      fail($sformatf("forwarded clocks %b %b while core_clk is high", tx_fclk0, tx_fclk1));
+  end
+
+  always @(negedge core_clk) begin
+    #(real'(core_low_ps) * 0.0005);
+    if (core_phase != 4 && (tx_fclk0 !== 1'b0 || tx_fclk1 !== 1'b0))
+      fail($sformatf("forwarded clocks %b %b while core_clk is low", tx_fclk0, tx_fclk1));
   end
 
   // Loopback from the TX lanes to the RX pins
@@ -1765,7 +1779,8 @@ module bwf_tb;
     longint a, start, base [5], rise, low, high, repeat_ps, repeat_cycles, target_ps, strobe_first, strobe_last;
     longint swap_edge [5];
     longint swap_last;
-    int previous_beam;
+    int previous_beam, s;
+    logic [255:0] words_new, words_old;
     power_on();
     load_beams(8);
     refold_now("first refold");
@@ -1790,6 +1805,30 @@ module bwf_tb;
       previous_beam = 2 * delta + 1;
       $display("bench: strobe %0d cycles after a TUSER change checked", delta);
     end
+
+    // Strobe on the restart edge of a stopped stream
+    // The first strobe comes before the refold ends, and the second, at the edge that accepts the first sample after the stop,
+    // takes the swap. The beam stays the same, so only the bank tells the two strobes apart.
+    reg_write(A_CORR + 16'd12, pack16(-11000, 6000));
+    reg_write(A_COMMAND, CMD_REFOLD);
+    wait_until(st_end_min[state_first()] - 60);
+    a = next_accept_edge(cycle + 4);
+    strobe_schedule.push_back(a + 1);
+    stop_edge = a + 4;
+    restart_edge = next_accept_edge(st_end_max[state_first()] + 8);
+    strobe_schedule.push_back(restart_edge);
+    wait_until(restart_edge + 24);
+    s = state_first();
+    words_new = sample_words(accept_data[(restart_edge + 4) % 32], st_bank[s][st_live[s]][previous_beam]);
+    words_old = sample_words(accept_data[(restart_edge + 4) % 32], st_bank[s][!st_live[s]][previous_beam]);
+    if (words_new == words_old) fail("bench: the refold left the words of the restart sample unchanged");
+    for (int p = 0; p < 4; p++)
+      if (hist_lane0[(restart_edge + 10 + p) % HIST] != words_new[32 * p +: 32] || hist_lane1[(restart_edge + 10 + p) % HIST] != words_new[32 * (4 + p) +: 32])
+        fail("sample after a strobe at the stream's restart edge does not use the bank swapped in at that strobe");
+    stop_edge = -1;
+    restart_edge = -1;
+    wait_settled(200, "swap at a strobe on the restart edge");
+    $display("bench: strobe at the edge where the stream resumes checked");
 
     // Strobe in each slot with beam changes
     beam_low = 0;
@@ -1888,6 +1927,8 @@ module bwf_tb;
     logic [31:0] e_before [4];
     longint predicted_i, predicted_q, error;
     int lag, lag_aligned, saved_delay;
+    longint floor_size, response_q;
+    logic [31:0] saved_correction;
     start_calibrated_stream(8'h0F, 4);
     for (int k = 0; k < 4; k++) gain[k] = gain_at(degrees[k], UNIT);
 
@@ -1945,6 +1986,47 @@ module bwf_tb;
     if (cal_result_update || cal_result_k != 4) fail("burst below the floor updated or ran on the wrong subcarrier");
     reg_write(A_CAL_FLOOR, FLOOR);
     reg_check(A_STATUS, {8'h0, 8'h3F, 5'd0, 3'd5, 8'd0}, 32'h00FF_0700, "STATUS after calibration");
+
+    // Response on the floor
+    // The Q part of e is kept above 512, so that the middle bits of |e_i| + |e_q| decide the floor test.
+    reg_write(A_CAL_MASK, 32'h10);
+    reg_write(A_CAL_FLOOR, 32'h1_FFFF);
+    gain[4] = pack16(UNIT, 700);
+    run_burst("response for the floor");
+    check_burst_result("response for the floor", lag);
+    floor_size = distance(cal_result_e, 0, 0);
+    response_q = lo_part(cal_result_e, 16);
+    if (((response_q < 0 ? -response_q : response_q) & 512) == 0) fail("bench: |e_q| of the floor burst has bit 9 clear");
+    reg_write(A_CAL_FLOOR, 32'(floor_size));
+    run_burst("response equal to the floor");
+    check_burst_result("response equal to the floor", lag);
+    if (!cal_result_update) fail("response equal to the floor made no update");
+    $display("bench: response %s on a floor of %0d updated", hex32(cal_result_e), floor_size);
+
+    // Burst with no loopback
+    // Every lag sum is 0, so the three-way tie must go to offset 0, and e = 0 must make no update with the floor at 0.
+    // A correction near 2 + 2j drives the pilot words into saturation both ways.
+    saved_correction = corr[4];
+    reg_write(A_CORR + 16'd16, pack16(32767, 32767));
+    gain[4] = 32'd0;
+    reg_write(A_CAL_FLOOR, 32'd0);
+    run_burst("no loopback");
+    check_burst_result("no loopback", lag);
+    if (cal_result_update || cal_result_e != 32'd0) fail("burst with no loopback updated or found a response");
+    if (lag != 0) fail($sformatf("no loopback: lag offset %0d chosen on a three-way tie, expected 0", lag));
+    reg_write(A_CORR + 16'd16, saved_correction);
+    reg_write(A_CAL_FLOOR, FLOOR);
+
+    // Weak loopback at 45 degrees
+    // The estimate c / e is near 3.5 - 3.5j, so both of its parts saturate.
+    gain[4] = pack16(1500, 1500);
+    saved_correction = corr[4];
+    run_burst("weak loopback");
+    check_burst_result("weak loopback", lag);
+    if (!cal_result_update) fail("burst with a weak loopback made no update");
+    if (divide(saved_correction, cal_result_e) != pack16(32767, -32768)) fail("bench: the estimate of the weak loopback burst does not saturate");
+    gain[4] = gain_at(0, UNIT);
+    reg_check(A_STATUS, {8'h0, 8'h3F, 5'd0, 3'd4, 8'd0}, 32'h00FF_0700, "STATUS after the floor bursts");
     wait_settled(12000, "calibration");
     check_irq_status("calibration");
   endtask
@@ -2221,7 +2303,7 @@ module bwf_tb;
     logic [383:0] row_new;
     real access_start, reset_time, end_time;
     longint span;
-    int trials, performed_with_error;
+    int trials, performed_with_error, completed;
     power_on();
     write_row(9, random_row());
     trials = 0;
@@ -2341,6 +2423,43 @@ module bwf_tb;
         end
     $display("bench: %0d interrupted accesses checked, %0d row commits performed although they completed with PSLVERR", trials,
              performed_with_error);
+
+    // Core reset near the acknowledge of a row commit
+    // A commit that completes without PSLVERR must have written its row.
+    completed = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      reg_write(A_ROW, 32'd9);
+      for (int j = 0; j < 2; j++) reg_write(A_STAGE + 16'(4 * probe_weight[j]), {8'd0, 24'($urandom) | 24'h1});
+      for (int n = 0; n < 16; n++) row_new[24 * n +: 24] = stage[n];
+      @(posedge apb_clk);
+      fork
+        apb_access(1'b1, A_COMMAND, CMD_ROW_COMMIT, data, error, done, 1'b1);
+        reset_during(1, 24.0 + 0.7 * real'(trial));
+      join
+      done_command = done;
+      error_command = error;
+      model_core_reset_pending();
+      apb_read_retry(A_CTRL, data, first_error);
+      reg_write(A_ROW, 32'd9);
+      apb_access(1'b1, A_COMMAND, CMD_ROW_FETCH, data, error, done);
+      if (error) fail("row fetch failed");
+      is_new = 1'b1;
+      is_old = 1'b1;
+      for (int j = 0; j < 2; j++) begin
+        reg_read(A_STAGE + 16'(4 * probe_weight[j]), data);
+        if (data[23:0] != row_new[24 * probe_weight[j] +: 24]) is_new = 1'b0;
+        if (data[23:0] != codebook[9][24 * probe_weight[j] +: 24]) is_old = 1'b0;
+      end
+      if (!is_new && !is_old) fail("row commit interrupted by a core reset wrote part of the row");
+      if (done_command && !error_command) begin
+        completed++;
+        if (!is_new) fail($sformatf("row commit completed without PSLVERR before its row was written (reset %0.1f ns into the access)",
+                                    24.0 + 0.7 * real'(trial)));
+      end
+      if (is_new) codebook[9] = row_new;
+      for (int n = 0; n < 16; n++) stage[n] = codebook[9][24 * n +: 24];
+    end
+    $display("bench: 16 row commits with a core reset near their acknowledge, %0d completed without PSLVERR", completed);
   endtask
 
   task automatic model_core_reset_pending();
@@ -2467,6 +2586,18 @@ module bwf_tb;
     if (!write && data != 32'd0) fail($sformatf("read of unmapped address %04x returned %s", address, hex32(data)));
   endtask
 
+  task automatic check_reset_values(input string what);
+    reg_check(A_ID, 32'h4257_0104, 32'hFFFF_FFFF, {"ID ", what});
+    for (logic [15:0] address = A_CTRL; address <= A_PILOT_HI; address += 4)
+      if (address == A_STATUS) reg_check(address, 32'h0000_0700, 32'hFFFF_FFBF, {"reset value ", what});
+      else if (address != A_COMMAND) reg_check(address, 32'd0, 32'hFFFF_FFFF, {"reset value ", what});
+    for (int n = 0; n < 16; n++) reg_check(A_STAGE + 16'(4 * n), 32'd0, 32'hFFFF_FFFF, {"STAGE reset value ", what});
+    for (logic [15:0] address = A_CAL_MASK; address <= A_RX_ERRORS; address += 4)
+      reg_check(address, 32'd0, 32'hFFFF_FFFF, {"calibration reset value ", what});
+    for (int k = 0; k < 8; k++) reg_check(A_CORR + 16'(4 * k), ONE, 32'hFFFF_FFFF, {"CORR reset value ", what});
+    $display("bench: reset values checked %s", what);
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     logic [383:0] row;
@@ -2474,18 +2605,8 @@ module bwf_tb;
     bit error, done;
     logic [15:0] unmapped [10] = '{16'h028, 16'h02C, 16'h038, 16'h03C, 16'h0A8, 16'h0BC, 16'h0E0, 16'h100, 16'h1000, 16'hFFFC};
     power_on();
-
-    // Reset values
-    reg_check(A_ID, 32'h4257_0104, 32'hFFFF_FFFF, "ID");
+    check_reset_values("after power-on");
     reg_check(A_ID + 16'd3, 32'h4257_0104, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
-    for (logic [15:0] address = A_CTRL; address <= A_PILOT_HI; address += 4)
-      if (address == A_STATUS) reg_check(address, 32'h0000_0700, 32'hFFFF_FFBF, "reset value");
-      else if (address != A_COMMAND) reg_check(address, 32'd0, 32'hFFFF_FFFF, "reset value");
-    for (int n = 0; n < 16; n++) reg_check(A_STAGE + 16'(4 * n), 32'd0, 32'hFFFF_FFFF, "STAGE reset value");
-    for (logic [15:0] address = A_CAL_MASK; address <= A_RX_ERRORS; address += 4)
-      reg_check(address, 32'd0, 32'hFFFF_FFFF, "calibration reset value");
-    for (int k = 0; k < 8; k++) reg_check(A_CORR + 16'(4 * k), ONE, 32'hFFFF_FFFF, "CORR reset value");
-    $display("bench: reset values checked");
 
     // Read-write fields
     check_rw(A_IRQ_ENABLE, 32'h7F, "IRQ_ENABLE");
@@ -2594,7 +2715,7 @@ module bwf_tb;
     reg_write(A_CTRL, 32'd1);
     wait_cycles(300);
     reg_write(A_CORR + 16'd8, pack16(-9000, 11000));
-    reg_write(A_CORR + 16'd20, pack16(4000, -12000));
+    reg_write(A_CORR + 16'd20, pack16(32767, -32768));
     wait_cycles(600);
     reg_write(A_COMMAND, CMD_REFOLD);
     wait_settled(6000, "refold after a correction write");
@@ -2610,6 +2731,27 @@ module bwf_tb;
     strobe_gap_min = 0;
     wait_cycles(40);
     check_irq_status("registers");
+
+    // Check that a core reset restores every register
+    reg_write(A_CTRL, 32'd2);
+    reg_write(A_IRQ_ENABLE, 32'h5A);
+    reg_write(A_ROW, 32'hA5);
+    reg_write(A_PILOT_ADDR, 32'h15A);
+    reg_write(A_PILOT_LO, $urandom | 32'h1);
+    reg_write(A_PILOT_HI, $urandom | 32'h1);
+    for (int n = 0; n < 16; n++) reg_write(A_STAGE + 16'(4 * n), {8'd0, 24'($urandom) | 24'h1});
+    reg_write(A_CAL_MASK, 32'h81);
+    reg_write(A_CAL_LAG, 32'h2A5);
+    reg_write(A_CAL_NORM, 32'h13);
+    reg_write(A_CAL_MU, 32'h5);
+    reg_write(A_CAL_FLOOR, 32'h1_0203);
+    for (int k = 0; k < 8; k++) reg_write(A_CORR + 16'(4 * k), pack16(-3000 - 100 * k, 2000 + 100 * k));
+    core_rst_n = 1'b0;
+    #20;
+    core_rst_n = 1'b1;
+    model_core_reset_pending();
+    apb_read_retry(A_CTRL, data, error);
+    check_reset_values("after a core reset");
   endtask
 
   // Main sequence
