@@ -3,6 +3,10 @@
 include flow/settings.mk
 include flow/backend.mk
 
+# Final timing repair on the routed database
+# ECO_REPAIR=0 writes the routed database as the final one, for a run whose repair cannot be routed.
+ECO_REPAIR ?= 1
+
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB
 export RTL_FILES ABC_EXE ABC_DELAY_PS DONT_USE_CELLS FLOP_CELLS ASYNC_FLOP_CELL ASYNC_FLOP_SOURCE
@@ -13,7 +17,7 @@ export M7_BAND_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTIN
 export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST_STAGE SETUP_MARGIN_PS
 export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS CLOCK_GATE_CELL CLOCK_GATE_SINKS
-export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER HOLD_MARGIN_PS
+export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER ECO_REPAIR HOLD_MARGIN_PS
 export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
@@ -86,8 +90,9 @@ route: global_route
 # The ECO repairs what the routed database still misses and writes the final database
 eco: route
 	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
-	  "$(BACKEND) $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_3_fill.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/eco.tcl
+	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_3_fill.odb" \
+	  "SDC_FUNC=$(SDC_FUNC) ECO_REPAIR=$(ECO_REPAIR)" -- bash -c "EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_eco_before.spef \
+	    $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco.tcl"
 
 gds: eco
 	@$(STAGE) gds "$(RESULTS_DIR)/6_final.gds" \
@@ -117,3 +122,45 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 include flow/ci.mk
+
+# Rebuild the level to GDS, then run the sign-off and the project's own checks
+# Every step runs even after a failure, and the summary counts them.
+SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff-make
+FINAL_ODB = $(RESULTS_DIR)/6_final.odb
+
+.PHONY: signoff design-report four-state scan-shift
+
+design-report:
+	REPORT_ODB=$(REPORT_ODB) $(OPENROAD) -threads $(THREADS) flow/checks/design_report.tcl
+
+four-state:
+	bash tests/four_state/run.sh rtl
+	bash tests/four_state/run.sh $(RESULTS_DIR)/1_synth.v
+	bash tests/four_state/run.sh $(FINAL_ODB)
+
+scan-shift:
+	bash tests/scan_shift/run.sh $(FINAL_ODB) $(RESULTS_DIR)/reports/scan_chains.txt
+
+signoff: SHELL := /bin/bash
+signoff:
+	@mkdir -p $(SIGNOFF_LOG_DIR); \
+	passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; \
+	  echo "signoff: $$name"; \
+	  if "$$@" 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$name.log; then \
+	    echo "signoff: $$name passed"; passed=$$((passed + 1)); \
+	  else \
+	    echo "signoff: $$name FAILED, log in $(SIGNOFF_LOG_DIR)/$$name.log"; failed=$$((failed + 1)); \
+	  fi; \
+	}; \
+	set -o pipefail; \
+	step flow $(MAKE) --no-print-directory gds; \
+	step signoff-run signoff run signoff/bwf.toml; \
+	step clock-report $(MAKE) --no-print-directory clock-report; \
+	step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \
+	step design-report $(MAKE) --no-print-directory design-report; \
+	step four-state $(MAKE) --no-print-directory four-state; \
+	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -163,12 +163,29 @@ domain and never ending on a synchronizer's first stage. Clock gates are
 engine, the calibration unit, the register file and the matrix. The TX lane
 registers are not gated.
 
+The ``core_clk`` tree starts at a ``BUFx24`` beside the east pin, because the
+port's driver alone takes about 70 ps to pull the clock to the die's middle.
+Before the tree is built, each clock gate is split into copies of at most 300
+registers, each copy an ``ICGx4`` in the middle of a compact group of them
+(recursive halves across the longer side). The tree builder puts the gates on
+a tree of their own and pads every other branch to the slowest gated branch,
+so a gate over registers spread across the die would set the insertion delay
+of the whole clock. Tree buffers are SLVT ``BUFx12`` and ``BUFx8``, with leaf
+clusters of 30 registers within 80 um. The memories are taken off the clock
+while the tree is built and each is then clocked by its own copy of the
+nearest leaf buffer, placed beside that buffer and fed from its input, so it
+is clocked with that leaf's registers. The measured trees are recorded in the
+run records.
+
 TX timing
 ---------
 
-The TX lane registers sit in one column at the east edge with equal output
-buffers and equal wire to their pins, clocked at the mean ``core_clk`` arrival
-like every other register. Each forwarded clock is taken from a leaf of the
+The TX lane registers sit in one column at the east edge, each beside its pin
+with its inverter and a ``BUFx6f`` output buffer, so every lane has the same
+short wires. They are clocked like every other register, from one leaf of
+their own that copies a leaf buffer of the tree. Each lane register drives its
+scan successor through a buffer of its own, so that a far successor cannot
+load one lane alone. Each forwarded clock is taken from a leaf of the
 same column and delayed by a buffer chain that matches the lane register's
 clock-to-output (about 78 ps at SS and 39 ps at FF), so lanes and clock switch
 together at the pins at both corners.
@@ -176,10 +193,13 @@ together at the pins at both corners.
 The window of ±40 ps loses the 30 ps setup and 8 ps hold uncertainty, which
 leaves lanes between 32 ps before and 10 ps after the clock edge. The chain is
 therefore sized so that the forwarded clock switches about 11 ps after the
-lanes at both corners. That puts the lanes in the middle of the remaining
-window, with 21 ps on each side for the skew of 33 lanes, their wire mismatch
-and the 5% OCV on the lane register and the chain. Each group's clock path is
-shared down to its last branch to keep that OCV small.
+lanes at both corners: three ``BUFx2`` after the forwarding buffer and a
+``BUFx4f`` output buffer, one size below the lanes' to move the clock about
+4 ps later at SS. That puts the lanes in the middle of the remaining
+window. The 5% derates on the unshared parts of the lane and clock paths take
+most of what is left, so on placement parasitics the lanes kept only 2 to 6 ps
+on each side at SS. Each group's clock path is shared down to its last branch
+to keep that loss small.
 
 The RX capture registers sit beside their pins on a local ``rx_clk`` tree
 whose insertion delay roughly equals the pin-to-register data delay, which

@@ -6,14 +6,26 @@ load_stage 6_3_fill.odb
 leave_out_lanes
 set block [ord::get_db_block]
 
-# Time on extracted parasitics, one annotation a corner
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_eco_before.spef
+# Time on the routed parasitics, one annotation a corner
 foreach corner $::corners {
   read_spef -corner $corner $results/6_eco_before.spef
 }
 report_corners eco_before
+
+# Rename each net that shares its name with an instance
+# The clock stage names a clock gate's copy and its output net alike, which a Verilog netlist cannot
+# hold, so the netlists written for sign-off would not read.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if { [$block findInst [$net getName]] != "NULL" } {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "ECO: $renamed nets renamed apart from instances"
+}
 
 # Leave the database as it is when nothing fails
 set failing 0
@@ -24,8 +36,13 @@ foreach corner $::corners {
     }
   }
 }
-if { $failing == 0 } {
-  puts "ECO: no setup or hold violation remains, the routed database is written unchanged"
+if { $failing == 0 || !$::env(ECO_REPAIR) } {
+  if { $failing == 0 } {
+    puts "ECO: no setup or hold violation remains, the routed database is written unchanged"
+  } else {
+    puts "ECO: repair is switched off, the routed database is written unchanged with $failing corner checks failing"
+  }
+  rename_clashing_nets
   write_stage 6_final
   write_def $results/6_final.def
   write_verilog $results/6_final.v
@@ -53,6 +70,16 @@ foreach inst [$block getInsts] {
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
+}
+
+# Keep a site free on each side of a new cell
+# A new cell that abutted a routed flop left its scan enable pin with no access point (DRT-1231).
+set changed_names {}
+foreach inst $changed {
+  lappend changed_names [$inst getName]
+}
+if { [llength $changed_names] > 0 } {
+  set_placement_padding -instances [get_cells $changed_names] -left 1 -right 1
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -89,11 +116,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 check_supplies
+rename_clashing_nets
 write_stage 6_final
 write_def $results/6_final.def
 write_verilog $results/6_final.v
 
 # Report timing on parasitics extracted afresh
+define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 foreach corner $::corners {
