@@ -128,18 +128,30 @@ include flow/ci.mk
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff-make
 FINAL_ODB = $(RESULTS_DIR)/6_final.odb
 
-.PHONY: signoff design-report four-state scan-shift
+.PHONY: signoff design-report design-report-test four-state four-state-test scan-shift scan-shift-test
 
+# Utilization, SLVT share and M7 reservation
 design-report:
 	REPORT_ODB=$(REPORT_ODB) $(OPENROAD) -threads $(THREADS) flow/checks/design_report.tcl
 
+design-report-test:
+	bash flow/checks/tests/design_report.sh $(REPORT_ODB)
+
+# Four-state reset test of the RTL, the synthesized netlist and the final database
 four-state:
 	bash tests/four_state/run.sh rtl
 	bash tests/four_state/run.sh $(RESULTS_DIR)/1_synth.v
 	bash tests/four_state/run.sh $(FINAL_ODB)
 
+four-state-test:
+	bash tests/four_state/negative.sh $(RESULTS_DIR)/1_synth.v
+
+# Shift every scan chain of the final database
 scan-shift:
 	bash tests/scan_shift/run.sh $(FINAL_ODB) $(RESULTS_DIR)/reports/scan_chains.txt
+
+scan-shift-test:
+	bash tests/scan_shift/negative.sh $(RESULTS_DIR)/4_place.odb
 
 signoff: SHELL := /bin/bash
 signoff:

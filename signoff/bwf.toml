@@ -28,6 +28,11 @@ modes = ["func"]
 [[macro]]
 name = "fakeram_256x64"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte-address bits select nothing"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

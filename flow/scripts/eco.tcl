@@ -12,19 +12,21 @@ foreach corner $::corners {
 }
 report_corners eco_before
 
-# Rename each net that shares its name with an instance
-# The clock stage names a clock gate's copy and its output net alike, which a Verilog netlist cannot
-# hold, so the netlists written for sign-off would not read.
+# Rename each net that shares its name with an instance or with a port it does not reach
+# The clock stage names a clock gate's copy and its output net alike, and synthesis named the constant
+# that the RTL drives onto the scan outputs after scan_out[0]. A Verilog netlist joins such names, so
+# the netlists written for sign-off would not read, or would short a scan output to its old tie.
 proc rename_clashing_nets {} {
   set block [ord::get_db_block]
   set renamed 0
   foreach net [$block getNets] {
-    if { [$block findInst [$net getName]] != "NULL" } {
+    set bterm [$block findBTerm [$net getName]]
+    if { [$block findInst [$net getName]] != "NULL" || ($bterm != "NULL" && [$bterm getNet] != $net) } {
       $net rename "[$net getName]_net"
       incr renamed
     }
   }
-  puts "ECO: $renamed nets renamed apart from instances"
+  puts "ECO: $renamed nets renamed apart from instances and ports"
 }
 
 # Leave the database as it is when nothing fails
