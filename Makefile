@@ -99,6 +99,20 @@ gds: eco
 	  "flow/backend.mk $(SCRIPTS)/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(RESULTS_DIR)/6_final.def" "" -- \
 	  klayout -zz -r $(SCRIPTS)/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.gds
 
+# Hand-off views of the final database, one session a corner
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_ODB = $(RESULTS_DIR)/6_final.odb
+VIEWS_INPUTS = $(BACKEND) flow/constraints/bwf_ports.sdc $(SCRIPTS)/views.tcl flow/checks/report_session.tcl $(RCX_RULES) $(VIEWS_ODB)
+
+.PHONY: views
+views: eco
+	@$(STAGE) views_slow "$(addprefix $(VIEWS_DIR)/,bwf_slow.lib bwf_slow.sdc bwf.lef bwf.v bwf.spef bwf_pins.txt)" \
+	  "$(VIEWS_INPUTS)" "CORNER=slow VIEWS_DIR=$(VIEWS_DIR)" -- \
+	  env CORNER=slow VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
+	@$(STAGE) views_fast "$(addprefix $(VIEWS_DIR)/,bwf_fast.lib bwf_fast.sdc)" \
+	  "$(VIEWS_INPUTS)" "CORNER=fast VIEWS_DIR=$(VIEWS_DIR)" -- \
+	  env CORNER=fast VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
+
 # Clock and TX skew reports, one session a corner on the routed database
 REPORT_ODB ?= $(RESULTS_DIR)/6_final.odb
 CHECK_CORNERS = slow fast
@@ -167,7 +181,7 @@ signoff:
 	  fi; \
 	}; \
 	set -o pipefail; \
-	step flow $(MAKE) --no-print-directory gds; \
+	step flow $(MAKE) --no-print-directory gds views; \
 	step signoff-run signoff run signoff/bwf.toml; \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
 	step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \

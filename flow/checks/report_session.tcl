@@ -18,6 +18,11 @@ if { $estimate } {
   puts "Parasitics: extracting with $::env(RCX_RULES)"
   define_process_corner -ext_model_index 0 $::env(RCX_RULES)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+  # Annotate through a SPEF, because extraction alone leaves the timer with no wire load
+  set spef [file join $::env(RESULTS_DIR) reports report_session_$::env(CORNER).spef]
+  write_spef $spef
+  read_spef $spef
 }
 
 # Stop when a net carries no wire, because its timing would then be ideal

@@ -1,0 +1,295 @@
+Kalymnos-BWF integration
+========================
+
+``bwf`` is handed to chip integration as a hard block of 289.44 by 144.72 um
+in ASAP7, clocked by ``core_clk`` at 941 ps. Its signal pins are on M4 (east
+and west edges) and M5 (north edge), its supplies ``VDD`` and ``VSS`` are the
+M8 and M9 straps, and signal routing inside it uses M2 to M7. The ports and
+registers are specified in *Kalymnos-BWF ports and registers*. This page
+describes the views that you integrate and the timing that the top must
+close around them.
+
+Views
+-----
+
+Every view except the two black boxes is built from the final database
+(routed, filled and after the timing ECO) and written to ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - contents
+   * - ``bwf.lef``
+     - abstract
+     - size, pins, and obstructions over the whole block on every layer it
+       uses, except the reserved M7 bands
+   * - ``bwf_slow.lib``, ``bwf_fast.lib``
+     - timing model
+     - cell ``bwf`` in the libraries ``bwf_slow`` (SS) and ``bwf_fast`` (FF),
+       in ps and fF
+   * - ``bwf.v``
+     - gate netlist
+     - every logic cell and macro, without the fill and tap cells and without
+       supply connections
+   * - ``bwf.spef``
+     - parasitics
+     - the routed nets, extracted with the kit's RCX rules
+   * - ``bwf_slow.sdc``, ``bwf_fast.sdc``
+     - constraints
+     - the functional constraints of the block, resolved and self-contained
+   * - ``bwf_pins.txt``
+     - pin order
+     - every signal pin with its edge, direction, layer and center
+   * - ``views/fiber_dac.v``, ``views/fiber_adc.v``
+     - black boxes
+     - the DAC and the ADC loopback, as empty modules with the ports that face
+       the block
+
+The two constraint files differ only in the registers that the port budgets
+take as reference, because each is chosen nearest the mean clock arrival of
+its own corner. Use ``bwf_slow.sdc`` with the SS libraries and
+``bwf_fast.sdc`` with the FF libraries. Every file in ``build/views/`` is
+written by ``flow/scripts/views.tcl``, and ``bwf_pins.txt`` says so in its
+header. The black boxes are committed in ``views/``.
+
+Building the views
+------------------
+
+Run ``make views``. It runs the flow up to the final database if needed, then
+one OpenROAD session for each corner, which takes about five minutes on
+three cores. Each corner needs a session of its own because, with both
+corners loaded, the model of the fast corner takes the clock-to-output delays
+of the slow one, which hides hold misses at the top. The slow session also
+writes the abstract, the netlist, the parasitics and the pin order, which do
+not depend on the corner.
+
+The session stops on an error in any of these cases:
+
+* the database has a signal net without wires, or a constraint that matches
+  nothing,
+* a clock port is still driven when the model is written, or the timer sees
+  no wire capacitance once the parasitics are read,
+* the model lacks an arc that the top needs (below), an arc on any timed port,
+  or has a negative delay,
+* a forwarded clock is not fed by exactly one clock port, or the abstract has
+  no M7 obstruction to cut,
+* a view is missing or empty.
+
+The model check is run first on a copy of the model with one required arc
+removed, and the session stops if that copy passes.
+
+Pin order
+---------
+
+Pins are evenly spaced along each edge in the order below. The exact centers
+are in ``bwf_pins.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - north, west half
+     - M5
+     - 122
+     - west to east: ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:15]``,
+       ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``,
+       ``apb_pslverr``, ``apb_irq``, ``scan_en``, ``test_mode``,
+       ``scan_in[0:15]``, ``scan_out[0:15]``
+   * - east, north half
+     - M4
+     - 68
+     - north to south: ``tx1_data[31:16]``, ``tx_fclk1``, ``tx1_frame``,
+       ``tx1_data[15:0]``, ``tx0_data[31:16]``, ``tx_fclk0``, ``tx0_frame``,
+       ``tx0_data[15:0]``
+   * - east, middle
+     - M4
+     - 2
+     - north to south: ``core_clk``, ``core_rst_n``
+   * - east, south half
+     - M4
+     - 34
+     - north to south: ``rx_data[31:16]``, ``rx_clk``, ``rx_data[15:0]``,
+       ``rx_rst_n``
+   * - west, central band
+     - M4
+     - 76
+     - south to north: ``dfe_tdd_guard``, ``dfe_sym_strobe``,
+       ``s_axis_tready``, ``s_axis_tvalid``, ``s_axis_tuser[0:7]``,
+       ``s_axis_tdata[0:63]``
+
+Each forwarded clock and frame lane sits in the middle of its own 32 data
+lanes, and ``rx_clk`` in the middle of ``rx_data``, so that the top can route
+each group as one matched bundle. The south edge has no pins.
+
+Routing over the block
+----------------------
+
+The abstract blocks M1 to M9 over the whole block, apart from 24 vertical
+bands on M7 that stay open for the fiber-port buses of the top. Each band is
+4.032 um wide (63 tracks) on a pitch of 12.032 um, the first starting at
+x = 4.352 um. Inside the block these bands are routing blockages, so no
+shape of the block lies in them. The supply pins are the M9 straps (vertical)
+and the M8 straps (horizontal), each 1.6 um wide. Connect the top grid to
+them from above.
+
+Timing at the top
+-----------------
+
+The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
+corner for setup and hold. Every arc of the model is measured from the
+block's pin, so the top's own clock tree, routing and derates are added to it
+by the top's timing. The figures below were read from the views of the
+final database as it stands, so take the current ones from the models.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Each clock port carries the insertion delay of its tree inside the block,
+from the earliest to the latest register (rising edge at the registers).
+Balance the top's tree so that its sinks and the block's registers see about
+the same arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS, early to late (ps)
+     - FF, early to late (ps)
+   * - ``core_clk``
+     - 263 to 329
+     - 180 to 236
+   * - ``rx_clk``
+     - 69 to 79
+     - 47 to 53
+   * - ``apb_clk``
+     - 61 to 79
+     - 42 to 59
+
+Forwarded clocks and TX lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_fclk0`` and ``tx_fclk1`` carry ``core_clk`` out of the block, and the
+lanes of each group are launched by the rising edge of ``core_clk``. The block
+places every lane within ±40 ps of the rising edge of its own forwarded
+clock at its pins, and the clock is meant to follow the lanes by about 11 ps.
+The DAC samples on the falling edge, about half a period after both.
+
+In the model, each lane has a ``rising_edge`` arc from ``core_clk`` and each
+forwarded clock a ``combinational`` arc from ``core_clk``, so lanes and clock
+are both measured from the same edge at the same pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc, 10 fF load
+     - SS rise / fall (ps)
+     - FF rise / fall (ps)
+   * - ``core_clk`` to the group 0 lanes
+     - 384.6 to 388.2 / 382.5 to 386.0
+     - 247.5 to 250.8 / 247.6 to 250.9
+   * - ``core_clk`` to ``tx_fclk0``
+     - 394.4 / 432.8
+     - 256.2 / 265.6
+   * - ``core_clk`` to the group 1 lanes
+     - 388.2 to 391.2 / 386.1 to 389.1
+     - 251.3 to 254.1 / 251.4 to 254.2
+   * - ``core_clk`` to ``tx_fclk1``
+     - 397.0 / 435.9
+     - 258.8 / 268.8
+
+The rising edge of each forwarded clock thus follows its lanes by 5 to 10 ps
+at both corners. Its falling edge comes 38 ps later than the rising edge at
+SS, measured from the matching edge of ``core_clk``, and 9 ps later at FF,
+because the buffers of the tree and the chain fall more slowly than they
+rise. At SS the clock is therefore high for about 509 ps at the pin, and the
+DAC samples about 38 ps later in the lane word than half a period.
+
+To time the DAC interface at the top, create a generated clock on each
+forwarded clock pin of the block and time the lanes at the DAC against its
+falling edge:
+
+.. code-block:: tcl
+
+   create_generated_clock -name tx_fclk0 -source [get_ports core_clk] \
+     -divide_by 1 [get_pins u_bwf/tx_fclk0]
+   set_propagated_clock [get_clocks tx_fclk0]
+
+The skew that the top adds between a lane and its clock comes out of the
+DAC's window, not the block's. Route each group's 34 nets as one bundle of
+equal length and load, and keep the forwarded clock on the same layers as its
+lanes.
+
+RX loopback
+~~~~~~~~~~~
+
+``rx_data`` is captured on the rising edge of ``rx_clk``. The block was
+closed for data that changes between 200 ps and 741 ps after the rising edge
+of ``rx_clk`` at its pins, which centres the ±200 ps capture window. The model
+gives the setup and hold of each ``rx_data`` pin against ``rx_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on ``rx_data[0]``
+     - SS rise / fall (ps)
+     - FF rise / fall (ps)
+   * - setup
+     - −44.1 / −49.6
+     - −31.0 / −34.2
+   * - hold
+     - 62.3 / 76.8
+     - 41.7 / 51.6
+
+Over all 32 pins the setup lies between −65.4 and −44.1 ps at SS and the hold
+between 62.3 and 87.0 ps, against −43.9 to −31.0 ps and 41.7 to 58.5 ps at
+FF. Data that changes 200 ps after the clock at the pins therefore meets hold
+with more than 100 ps to spare.
+
+Route ``rx_clk`` and ``rx_data`` from the ADC as one matched bundle, so that
+the ADC's launch keeps its phase at the block's pins.
+
+Other ports
+~~~~~~~~~~~
+
+The stream, front-end and APB ports have setup and hold arcs against their
+clock, and their outputs clock-to-output arcs. The block's own budgets for
+them are in the constraint files. The resets are asynchronous in assertion.
+Their arcs come from the one-period bound on the reset inputs, and the top
+must not time them as synchronous data.
+
+What the model does not cover
+-----------------------------
+
+* The arcs carry the latest arrival at the corner without the block's on-chip
+  derates of 5% on cells and wires. At SS ``tx0_data[0]`` arrives at 389 ps
+  on the model, while the block's own timing with derates puts it between 357
+  and 410 ps. Apply the top's derates to the block's arcs too.
+* For the same reason, the model gives the lanes 16 ps of setup and 20 ps of
+  hold slack against their forwarded clock in the ±40 ps window at SS, where
+  the block's own timing with derates leaves 1.6 ps and 3.9 ps. Do not close
+  the lanes against their clock from the model, because that relation is
+  closed inside the block at its pins.
+* A clock port's driving cell is not counted in the arcs. With the block's
+  ``BUFx4`` driver it would add about 9 ps to every ``core_clk`` arc, 11 ps
+  to ``rx_clk`` and 29 ps to ``apb_clk``, which the top's own driver already
+  provides.
+* Paths inside the block, from register to register and across the
+  clock-domain crossings, are not in the model. They belong to the block's
+  own timing and are not repeated at the top.
+* Only functional mode is modelled, with ``scan_en`` and ``test_mode`` low.
+  The scan inputs, ``scan_en`` and ``test_mode`` have no arcs. Scan shift
+  must be timed on the netlist with the block's shift-mode constraints, which
+  are not among these views.
+  ``apb_paddr[1:0]`` are not connected inside and have no arcs.
+* The model holds no power, leakage or noise data, and the parasitics come
+  from one extraction corner, used at both timing corners.
+* The SRAM macros have only a typical timing view, which serves at both
+  corners.
+* The constraint files refer to registers inside the block. They serve for
+  timing the netlist with the parasitics, not at the top with the model.
