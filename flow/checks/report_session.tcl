@@ -20,9 +20,10 @@ if { $estimate } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 
   # Annotate through a SPEF, because extraction alone leaves the timer with no wire load
-  set spef [file join $::env(RESULTS_DIR) reports report_session_$::env(CORNER).spef]
+  set spef [file join $::env(RESULTS_DIR) reports report_session_$::env(CORNER)_[pid].spef]
   write_spef $spef
   read_spef $spef
+  file delete $spef
 }
 
 # Stop when a net carries no wire, because its timing would then be ideal
