@@ -59,3 +59,33 @@ stage builds the forwarded-clock chains.
      - not run
      - 7,291 um²
      - place-02.rst
+   * - cts-01 (e14)
+     - RTL with the frame registers kept, flow of 9eb41b6
+     - clock tree, placement parasitics
+     - +14.6 (core_clk insertion 344.7 ps, skew 55.3 ps)
+     - 0
+     - SS +9.1, FF +1.1
+     - not run
+     - not run
+     - 7,304 um² at placement
+     - cts-01.rst
+   * - route-01
+     - as cts-01, ECO stage of 2c8d7aa with repair off
+     - GDS
+     - +4.9 extracted
+     - 0
+     - SS −7.0, FF −5.6
+     - 0 (13.4% of tracks)
+     - 0 router violations
+     - 8,068 um² with taps
+     - route-01.rst
+   * - signoff-01
+     - route-01's final database
+     - whole sign-off run
+     - setup met in func at SS, TT, FF
+     - 0
+     - func −7.1 SS, −7.9 FF; shift −172
+     - 0
+     - no marker outside the stock rules
+     - 8,068 um² with taps
+     - signoff-01.rst

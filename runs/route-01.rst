@@ -46,21 +46,22 @@ ECO stage and the GDS changed after routing.
      - 57 min
 
 The clock and TX reports on the final database, with parasitics extracted by
-the platform's rules, one corner a session::
+the platform's rules, written to a SPEF and read back, one corner a session::
 
-  core_clk  slow   *                6038        232.0        181.4       50.6     PASS
-  core_clk  slow   memories           20        220.9        216.9      +14.7        -
-  rx_clk    slow   rx.capture*        32         69.3         68.8        0.4     PASS
-  core_clk  fast   *                6038        150.2        117.7       32.5     PASS
-  tx0_data[0]   slow       306.5     304.7     317.8     -13.1       6.6       4.5     PASS
-  tx0_data[0]   fast       188.1     188.5     197.7      -9.6      11.8      15.0     PASS
-  tx_fclk0      slow   lane to lane skew 1.8 ps, limit 50 ps     PASS
+  core_clk  slow   *                6038        328.0        274.7       53.3     PASS
+  core_clk  slow   memories           20        334.3        293.1      +36.6        -
+  rx_clk    slow   rx.capture*        32         87.0         82.2        4.8     PASS
+  core_clk  fast   *                6038        229.6        185.6       44.0     PASS
+  tx0_data[0]   slow       390.3     388.2     397.8      -9.6       1.6       6.8     PASS
+  tx0_data[0]   fast       251.8     251.9     258.0      -6.2       7.7      17.4     PASS
+  tx_fclk0      slow   lane to lane skew 5.4 ps, limit 50 ps     PASS
 
-Insertion on the routed tree is about 110 ps below the placement estimate,
-because the estimate gives every clock wire the resistance of M5 while the
-router spreads the tree over M4 to M7. The design report gives 58,957 cells
-without fill and taps, 31.8% of the core outside the macros (56.1% with the
-macros), SLVT 1.6% of cells and 34.5% of the core width reserved on M7.
+A first reading without the SPEF read back gave 232 ps of insertion, because
+extraction alone leaves the timer with no wire load; the reports now read the
+SPEF. Insertion on the routed tree is still 17 ps below the placement
+estimate. The design report gives 58,957 cells without fill and taps, 31.8% of
+the core outside the macros (56.1% with the macros), SLVT 1.6% of cells and
+34.5% of the core width reserved on M7.
 
 ECO
 ---

@@ -1896,6 +1896,62 @@ module bwf_tb;
     check_irq_status("beams");
   endtask
 
+  // Strobe, an empty slot, then a strobe at the next sample
+  // The sample accepted at the second strobe's edge is the first one after the first strobe, so it takes the first strobe's beam.
+  task automatic test_strobe_gap();
+    longint a;
+    int beam, previous_beam;
+    power_on();
+    load_beams(8);
+    refold_now("first refold");
+    stream_mode = 1;
+    stream_beam = 8'd0;
+    beam_change_percent = 0;
+    reg_write(A_CTRL, 32'd1);
+    strobe_schedule.push_back(cycle + 20);
+    wait_cycles(60);
+    previous_beam = 0;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      // Refold ahead of the second case, so that its first strobe also swaps the banks
+      if (variant == 1) begin
+        reg_write(A_CORR + 16'd4, pack16(9000, -7000));
+        reg_write(A_COMMAND, CMD_REFOLD);
+        wait_until(st_end_max[state_first()] + 8);
+      end
+
+      // Schedule the beam change, both strobes and the empty slot
+      beam = 3 + variant;
+      a = next_accept_edge(cycle + 24);
+      schedule_beam(a, beam);
+      strobe_schedule.push_back(a + 1);
+      strobe_schedule.push_back(a + 8);
+      hole_edge = a + 4;
+      $display("bench: TUSER %0d at edge %0d, strobes at edges %0d and %0d, no sample at edge %0d", beam, a, a + 1, a + 8, a + 4);
+      wait_until(a + 8 + 20);
+      hole_edge = -1;
+
+      // Confirm the case
+      if (accept_edge_ring[a % 32] != a || accept_beam[a % 32] != 8'(beam) || accept_edge_ring[(a + 4) % 32] == a + 4 ||
+          accept_edge_ring[(a + 8) % 32] != a + 8 || last_strobe_edge != a + 8)
+        fail($sformatf("bench: strobe gap case at edge %0d not set up as intended", a));
+      if (variant == 1 && st_last_swap[state_first()] != a + 1)
+        fail($sformatf("bench: the refold did not swap at the strobe at edge %0d", a + 1));
+
+      // Check both samples after the first strobe
+      check_sample_beam(a + 8, beam, previous_beam, "first sample after a strobe, accepted at the next strobe's edge");
+      check_sample_beam(a + 12, beam, previous_beam, "sample after the second strobe");
+      strobe_schedule.push_back(cycle + 10);
+      wait_cycles(40);
+      previous_beam = beam;
+      if (variant == 0) $display("bench: strobe, empty slot and strobe at the next sample checked");
+      else $display("bench: strobe, empty slot and strobe at the next sample checked with a swap at the first strobe");
+    end
+    wait_settled(200, "strobe gap");
+    check_underflows("strobe gap");
+    check_irq_status("strobe gap");
+  endtask
+
   // Calibration loop at four loop phases
   function automatic longint distance(input logic [31:0] a, input longint ai, input longint aq);
 
@@ -2806,6 +2862,7 @@ module bwf_tb;
     case (test_name)
       "workload": begin watchdog_us = 60; end
       "beams": begin watchdog_us = 120; end
+      "strobe_gap": begin watchdog_us = 60; end
       "calibration": begin watchdog_us = 400; end
       "guard": begin watchdog_us = 250; end
       "rx": begin watchdog_us = 700; end
@@ -2824,6 +2881,7 @@ module bwf_tb;
     case (test_name)
       "workload": test_workload();
       "beams": test_beams();
+      "strobe_gap": test_strobe_gap();
       "calibration": test_calibration();
       "guard": test_guard();
       "rx": test_rx();
