@@ -4,8 +4,9 @@ include flow/settings.mk
 include flow/backend.mk
 
 # Final timing repair on the routed database
-# ECO_REPAIR=0 writes the routed database as the final one, for a run whose repair cannot be routed.
-ECO_REPAIR ?= 1
+# Repair is off, because the detailed route of its hold buffers stops on a pin with no access point
+# (DRT-1231); the final database is then the routed one. ECO_REPAIR=1 turns it on.
+ECO_REPAIR ?= 0
 
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB

@@ -73,7 +73,7 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage on the RTL through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check with its negative test |
 | `make signoff` | the flow to GDS and the hand-off views, the whole `signoff run`, and the own checks below |
-| `make gds` | the flow to the final database and GDS in `build/bwf/`; `ECO_REPAIR=0` writes the routed database as the final one |
+| `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO's repair is off until it routes, and `ECO_REPAIR=1` turns it on |
 | `make views` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin order in `build/views/` ([doc/integration.rst](doc/integration.rst)) |
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
 | `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation; the four-state reset test; the scan shift through every chain |
