@@ -9,8 +9,13 @@ are gone, and each remaining failure stands in signoff/pending with its figure.
 Note that the ECO stage wrote the final database again 14 minutes into the
 run, to rename the net that shorted ``scan_out[0]`` to an old tie. The
 geometry did not change, so only the netlist checks (structure, equivalence,
-gate simulation) may have read one version or the other. They have not been
-run again.
+gate simulation) may have read one version or the other.
+
+``signoff run --only equiv,rtl,structure`` on the renamed database then passed
+all three (out folder signoff-netlist). The ``qq_sum_q[27]`` registers had
+their data input on the constant that synthesis named ``scan_out[0]``, so the
+written netlist joined them to the scan output, and the two drivers of
+``scan_out[0]`` had the same cause. Gate simulation has not been run again.
 
 .. list-table::
    :header-rows: 1

@@ -22,11 +22,11 @@ review findings with their tests are in
 
 The design is **not signed off**. The full-size design has been taken to GDS
 once (route-01) and through one whole `signoff run` (signoff-01), which
-failed on the items listed in `signoff/pending`: gate simulation, two
-equivalence points, hold in both modes, clock pin slew at TT, unbuffered scan
-nets and ports, and IR drop. The RTL is **not frozen**: the bench found a
-strobe case in which the RTL disagrees with the specification, and the
-equivalence points are not traced yet. The ECO stage's repair could not be
+failed on the items listed in `signoff/pending`: gate simulation, hold in
+both modes, clock pin slew at TT, unbuffered scan nets and ports, and IR drop.
+Its equivalence and structure failures came from a net name in the written
+netlist, and passed once that was fixed. The RTL is **not frozen**: the bench
+found a strobe case in which the RTL disagrees with the specification. The ECO stage's repair could not be
 routed, so the final database is the routed one.
 
 Each figure below names its run, described in [runs/](runs/). Bench, mutant
