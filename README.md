@@ -82,7 +82,7 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `bash tests/strobe_gap/run.sh` | the strobe case that the RTL misses (a listed failure) |
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
-`make ci` took 35 minutes on a clean clone before coverage joined it. The
+`make ci` took 31 minutes on a clean clone of 24caa3e with an empty HOME (sign-off of bench, mutants and coverage 21 minutes), over the 20 minutes aimed at. The
 flow to GDS takes about two hours at 8 threads (detailed routing 57 minutes)
 and a whole sign-off run 45 minutes.
 
