@@ -11,14 +11,14 @@ ECO_REPAIR ?= 0
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB
 export RTL_FILES ABC_EXE ABC_DELAY_PS DONT_USE_CELLS FLOP_CELLS ASYNC_FLOP_CELL ASYNC_FLOP_SOURCE
-export TIE_HI TIE_LO BUFFER_CELL SDC_FUNC
+export TIE_HI TIE_LO BUFFER_CELL SDC_FILE TEST_ENABLE_PINS
 export UTILIZATION ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_CHANNEL MACRO_GAP EAST_STRIP
 export MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M7_BAND_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST_STAGE SETUP_MARGIN_PS
 export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
-export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS CLOCK_GATE_CELL CLOCK_GATE_SINKS
-export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER ECO_REPAIR HOLD_MARGIN_PS
+export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS CLOCK_GATE_CELL CLOCK_GATE_SINKS CLOCK_LEAF_SLEW_PS CLOCK_LEAF_SPAN
+export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER ECO_REPAIR HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS
 export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
@@ -26,9 +26,9 @@ OPENROAD = openroad -no_init -no_splash -exit
 YOSYS = yosys -c
 SCRIPTS = flow/scripts
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LVT_LIBS) $(SLVT_LIBS)
-COMMON = flow/settings.mk $(SCRIPTS)/load.tcl $(VIEWS) $(SDC_FUNC)
+COMMON = flow/settings.mk $(SCRIPTS)/load.tcl $(VIEWS) $(SDC_FILES)
 
-.PHONY: all libs libs_fast synth floorplan pdn global_place place cts global_route route gds eco clock-report tx-skew-report skew-report-test flow-ci clean
+.PHONY: all libs libs_fast synth floorplan pdn global_place place cts shift_hold global_route route gds eco clock-report tx-skew-report skew-report-test flow-ci clean
 
 all: place
 
@@ -47,22 +47,22 @@ synth: libs
 floorplan: synth
 	@$(STAGE) floorplan "$(RESULTS_DIR)/2_floorplan.odb" \
 	  "$(COMMON) $(SCRIPTS)/floorplan.tcl $(RESULTS_DIR)/1_synth.v" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/floorplan.tcl
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/floorplan.tcl
 
 pdn: floorplan
 	@$(STAGE) pdn "$(RESULTS_DIR)/3_pdn.odb" \
 	  "$(COMMON) $(SCRIPTS)/pdn.tcl $(RESULTS_DIR)/2_floorplan.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/pdn.tcl
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/pdn.tcl
 
 global_place: pdn
 	@$(STAGE) global_place "$(RESULTS_DIR)/4_1_global_place.odb" \
 	  "$(COMMON) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.tcl $(RESULTS_DIR)/3_pdn.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/global_place.tcl
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/global_place.tcl
 
 place: global_place
 	@$(STAGE) place "$(RESULTS_DIR)/4_place.odb" \
 	  "$(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py $(RESULTS_DIR)/4_1_global_place.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/place.tcl
+	  "SDC_FILE=$(SDC_FILE) FORWARD_GROUPS=$(FORWARD_GROUPS) BUFFER_CELL=$(BUFFER_CELL)" -- $(OPENROAD) $(SCRIPTS)/place.tcl
 
 # Unpack the fast corner Liberty for repair and reports after the tree
 FAST_KIT_LIBS = $(foreach lib,$(FAST_LVT_LIBS) $(FAST_SLVT_LIBS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/$(notdir $(lib))*))
@@ -71,28 +71,34 @@ libs_fast:
 	  bash -c 'mkdir -p $(LIB_DIR) && for f in $(FAST_KIT_LIBS); do \
 	    case $$f in *.gz) gunzip -c $$f > $(LIB_DIR)/$$(basename $$f .gz) ;; *) cp $$f $(LIB_DIR)/ ;; esac; done'
 
-BACKEND = flow/settings.mk flow/backend.mk $(SCRIPTS)/corners.tcl $(VIEWS) $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(SDC_FUNC)
+BACKEND = flow/settings.mk flow/backend.mk $(SCRIPTS)/corners.tcl $(VIEWS) $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(SDC_FILES)
 
 cts: place libs_fast
 	@$(STAGE) cts "$(RESULTS_DIR)/5_cts.odb" \
 	  "$(BACKEND) $(SCRIPTS)/cts.tcl $(SCRIPTS)/forward.tcl $(RESULTS_DIR)/4_place.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/cts.tcl
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/cts.tcl
 
-global_route: cts
+# Repair hold in scan shift, whose one test clock times the paths between domains
+shift_hold: cts
+	@$(STAGE) shift_hold "$(RESULTS_DIR)/5_1_shift.odb" \
+	  "$(BACKEND) $(SCRIPTS)/shift_hold.tcl $(RESULTS_DIR)/5_cts.odb" \
+	  "SDC_FILE=$(SDC_SHIFT)" -- env SDC_FILE=$(SDC_SHIFT) $(OPENROAD) $(SCRIPTS)/shift_hold.tcl
+
+global_route: shift_hold
 	@$(STAGE) global_route "$(RESULTS_DIR)/6_1_global_route.odb" \
-	  "$(BACKEND) $(SCRIPTS)/global_route.tcl $(RESULTS_DIR)/5_cts.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/global_route.tcl
+	  "$(BACKEND) $(SCRIPTS)/global_route.tcl $(RESULTS_DIR)/5_1_shift.odb" \
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/global_route.tcl
 
 route: global_route
 	@$(STAGE) route "$(RESULTS_DIR)/6_3_fill.odb" \
 	  "$(BACKEND) $(SCRIPTS)/route.tcl $(RESULTS_DIR)/6_1_global_route.odb" \
-	  "SDC_FUNC=$(SDC_FUNC)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
+	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
 
 # The ECO repairs what the routed database still misses and writes the final database
 eco: route
 	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
 	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_3_fill.odb" \
-	  "SDC_FUNC=$(SDC_FUNC) ECO_REPAIR=$(ECO_REPAIR)" -- bash -c "EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_eco_before.spef \
+	  "SDC_FILE=$(SDC_FILE) ECO_REPAIR=$(ECO_REPAIR)" -- bash -c "EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_eco_before.spef \
 	    $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco.tcl"
 
 gds: eco
@@ -108,11 +114,11 @@ VIEWS_INPUTS = $(BACKEND) flow/constraints/bwf_ports.sdc $(SCRIPTS)/views.tcl fl
 .PHONY: views
 views: eco
 	@$(STAGE) views_slow "$(addprefix $(VIEWS_DIR)/,bwf_slow.lib bwf_slow.sdc bwf.lef bwf.v bwf.spef bwf_pins.txt)" \
-	  "$(VIEWS_INPUTS)" "CORNER=slow VIEWS_DIR=$(VIEWS_DIR)" -- \
-	  env CORNER=slow VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
+	  "$(VIEWS_INPUTS)" "SDC_FILE=$(SDC_FUNC) CORNER=slow VIEWS_DIR=$(VIEWS_DIR)" -- \
+	  env SDC_FILE=$(SDC_FUNC) CORNER=slow VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
 	@$(STAGE) views_fast "$(addprefix $(VIEWS_DIR)/,bwf_fast.lib bwf_fast.sdc)" \
-	  "$(VIEWS_INPUTS)" "CORNER=fast VIEWS_DIR=$(VIEWS_DIR)" -- \
-	  env CORNER=fast VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
+	  "$(VIEWS_INPUTS)" "SDC_FILE=$(SDC_FUNC) CORNER=fast VIEWS_DIR=$(VIEWS_DIR)" -- \
+	  env SDC_FILE=$(SDC_FUNC) CORNER=fast VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) $(OPENROAD) $(SCRIPTS)/views.tcl
 
 # Clock and TX skew reports, one session a corner on the routed database
 REPORT_ODB ?= $(RESULTS_DIR)/6_final.odb
@@ -120,15 +126,15 @@ CHECK_CORNERS = slow fast
 
 clock-report:
 	@for corner in $(CHECK_CORNERS); do \
-	  REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/clock_report.tcl || exit 1; done
+	  SDC_FILE=$(SDC_FUNC) REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/clock_report.tcl || exit 1; done
 
 tx-skew-report:
 	@for corner in $(CHECK_CORNERS); do \
-	  REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/tx_skew_report.tcl || exit 1; done
+	  SDC_FILE=$(SDC_FUNC) REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/tx_skew_report.tcl || exit 1; done
 
 # Show that both reports fail on a doctored budget and on a damaged copy of the database
 skew-report-test:
-	bash flow/checks/tests/skew_reports.sh $(REPORT_ODB)
+	SDC_FILE=$(SDC_FUNC) bash flow/checks/tests/skew_reports.sh $(REPORT_ODB)
 
 # Continuous integration stops after global placement
 flow-ci: global_place
@@ -141,16 +147,18 @@ include flow/ci.mk
 # Rebuild the level to GDS, then run the sign-off and the project's own checks
 # Every step runs even after a failure, and the summary counts them.
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff-make
+# A release run adds --record, which renews runs/signoff.csv
+SIGNOFF_RUN_ARGS ?=
 FINAL_ODB = $(RESULTS_DIR)/6_final.odb
 
 .PHONY: signoff design-report design-report-test four-state four-state-test scan-shift scan-shift-test
 
 # Utilization, SLVT share and M7 reservation
 design-report:
-	REPORT_ODB=$(REPORT_ODB) $(OPENROAD) -threads $(THREADS) flow/checks/design_report.tcl
+	SDC_FILE=$(SDC_FUNC) REPORT_ODB=$(REPORT_ODB) $(OPENROAD) -threads $(THREADS) flow/checks/design_report.tcl
 
 design-report-test:
-	bash flow/checks/tests/design_report.sh $(REPORT_ODB)
+	SDC_FILE=$(SDC_FUNC) bash flow/checks/tests/design_report.sh $(REPORT_ODB)
 
 # Four-state reset test of the RTL, the synthesized netlist and the final database
 four-state:
@@ -183,7 +191,7 @@ signoff:
 	}; \
 	set -o pipefail; \
 	step flow $(MAKE) --no-print-directory gds views; \
-	step signoff-run signoff run signoff/bwf.toml; \
+	step signoff-run signoff run signoff/bwf.toml $(SIGNOFF_RUN_ARGS); \
 	step clock-report $(MAKE) --no-print-directory clock-report; \
 	step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \
 	step design-report $(MAKE) --no-print-directory design-report; \

@@ -19,6 +19,11 @@ CLOCK_TREE_OPTIONS =
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 CLOCK_GATE_SINKS = 300
 MACRO_CLOCK_PIN = clk
+
+# Clock leaves over this slew at SS on the placement estimate are split into groups of at most
+# this span (um), to keep the clock pins under the limit at TT once routed
+CLOCK_LEAF_SLEW_PS = 45
+CLOCK_LEAF_SPAN = 40
 MAX_CLOCK_ROUTING_LAYER = M7
 
 # Forwarded clocks
@@ -34,7 +39,9 @@ LANE_INVERTER = INVx2_ASAP7_75t_SL
 FORWARD_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_SL
 
 # Timing repair after the tree
+# Shift is repaired only once, before routing, so it keeps a little more margin.
 HOLD_MARGIN_PS = 5
+SHIFT_HOLD_MARGIN_PS = 10
 
 # Routing and fill
 ROUTING_ADJUSTMENT = 0.25

@@ -36,7 +36,14 @@ TIE_LO = TIELOx1_ASAP7_75t_L L
 BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 
 # Constraints
-SDC_FUNC ?= flow/constraints/bwf_func.sdc
+# The flow reads the functional constraints with the test controls free, the shift stage the shift
+# constraints, and the views and reports the functional constraints as sign-off reads them.
+SDC_FUNC = flow/constraints/bwf_func.sdc
+SDC_SHIFT = flow/constraints/bwf_shift.sdc
+SDC_FLOW = flow/constraints/bwf_flow.sdc
+SDC_FILES = $(SDC_FLOW) $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/bwf_ports.sdc
+SDC_FILE ?= $(SDC_FLOW)
+TEST_ENABLE_PINS = */SE
 
 # Floorplan
 UTILIZATION = 0.53

@@ -68,7 +68,8 @@ module bwf_weights (
 
   // Copy at the operand edge of the first sample accepted after the strobe's edge
   // A sample accepted at the strobe's own edge is valid together with the strobe and still takes the old set.
-  wire copy_event = sample_valid & copy_pending_q & ~strobe;
+  // A pending copy is made even at a further strobe's edge, which then sets the next target.
+  wire copy_event = sample_valid & copy_pending_q;
   wire copy_from_read = read_valid_q & (read_beam_q == target_beam_q);
   wire copy_from_shadow = shadow_valid_q & (shadow_bank_q == target_bank_q) & (shadow_beam_q == target_beam_q);
   wire copy_now = copy_event & target_valid_q & (copy_from_read | copy_from_shadow);
@@ -127,7 +128,7 @@ module bwf_weights (
         drain_q <= drain_q - 3'd1;
       end
 
-      if (copy_event | (stream_off & drained)) begin
+      if ((copy_event & ~strobe) | (stream_off & drained)) begin
         copy_pending_q <= 1'b0;
       end else if (strobe & ~stream_off) begin
         copy_pending_q <= 1'b1;

@@ -32,10 +32,10 @@ foreach corner $corners {
 
 # Read the constraints and stop on any name that matches nothing
 proc read_constraints {} {
-  tee -variable messages [list source $::env(SDC_FUNC)]
+  tee -variable messages [list source $::env(SDC_FILE)]
   set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matched no|no .* matched)} $messages]
   if { $unmatched > 0 } {
-    utl::error FLW 21 "$unmatched constraints in $::env(SDC_FUNC) match nothing"
+    utl::error FLW 21 "$unmatched constraints in $::env(SDC_FILE) match nothing"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)

@@ -247,6 +247,15 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Split clock buffers whose loads see slow edges
+foreach round {1 2} {
+  if { [repair_clock_leaves $::env(CLOCK_LEAF_SLEW_PS) $::env(CLOCK_LEAF_SPAN) $::env(CLOCK_CLUSTER_SIZE)] == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_corners cts_before_repair
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $reports/cts_before_repair_hold.rpt

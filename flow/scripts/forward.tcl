@@ -214,3 +214,116 @@ proc split_by_place {items limit} {
   return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
     [split_by_place [lrange $sorted $half end] $limit]]
 }
+
+# Cut a list of {item x y} at its widest gap across the longer side of its box, until every part
+# spans at most span database units and holds at most limit items
+proc split_by_span {items span limit} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $items] < 2 || ([llength $items] <= $limit && max($width, $height) <= $span) } {
+    return [list $items]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set cut [expr {[llength $sorted] / 2}]
+  if { [llength $sorted] <= $limit } {
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if { $gap > $widest } {
+        set widest $gap
+        set cut $i
+      }
+    }
+  }
+  return [concat [split_by_span [lrange $sorted 0 [expr {$cut - 1}]] $span $limit] \
+    [split_by_span [lrange $sorted $cut end] $span $limit]]
+}
+
+# Split each clock buffer whose register clock pins see too slow an edge into copies, one beside
+# each compact group of its loads
+# The tree builder leaves some nets with their buffer at a branch point far from the registers, or
+# with loads that span the die after the lanes and memories were moved. Each copy hangs on the
+# buffer's own input, so its loads keep their place in the tree.
+proc repair_clock_leaves {target span limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repaired 0
+  set copies 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isDoNotTouch] } {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [$buffer getMaster]
+    if { ![string match BUF* [$master getName]] || [$buffer isDoNotTouch] } {
+      continue
+    }
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lappend loads [list $iterm {*}[iterm_center $iterm]]
+      set load_master [[$iterm getInst] getMaster]
+      if { [$load_master isBlock] || [regexp {^(BUF|INV|CKINV)} [$load_master getName]] } {
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if { $pin == "NULL" || $pin == "" } {
+        utl::error FLW 37 "clock load [$iterm getName] not found by the timer"
+      }
+      set slew [get_property $pin slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst <= $target } {
+      continue
+    }
+    set groups [split_by_span $loads [expr {round($span * $dbu)}] $limit]
+    set input_net [[$buffer findITerm A] getNet]
+    set index 0
+    foreach group $groups {
+      if { $index == 0 } {
+        set copy $buffer
+      } else {
+        set copy [odb::dbInst_create $block $master "[$buffer getName]_split$index"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach load $group {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach load $group {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+      }
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    incr repaired
+    puts [format "Clock leaves: %s at %.1f ps over %d loads, %d groups" [$net getName] $worst [llength $loads] [llength $groups]]
+  }
+  puts "Clock leaves: $repaired nets over $target ps, $copies buffer copies added"
+  return $repaired
+}

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
-load_stage 5_cts.odb
+load_stage 5_1_shift.odb
 leave_out_lanes
 
 # Route globally and stop on overflow

@@ -21,10 +21,10 @@ foreach lib [concat $::env(LVT_LIBS) $::env(SLVT_LIBS) $::env(MACRO_LIBS)] {
 # Read the constraints and stop on any name that matches nothing
 # Such names only raise warnings in the timer, so its messages are captured and searched.
 proc read_constraints {} {
-  tee -variable messages [list read_sdc $::env(SDC_FUNC)]
+  tee -variable messages [list read_sdc $::env(SDC_FILE)]
   set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*(not found|matched no|no .* matched)} $messages]
   if { $unmatched > 0 } {
-    utl::error FLW 1 "$unmatched constraints in $::env(SDC_FUNC) match nothing"
+    utl::error FLW 1 "$unmatched constraints in $::env(SDC_FILE) match nothing"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -66,13 +66,19 @@ proc check_constraints {} {
     }
   }
   set count 0
+  set test_enables 0
   foreach name $endpoints {
     if { $name in $clock_ports } {
       puts "Constraints: $name is the source of a generated clock and is not counted"
+    } elseif { [lsearch -exact [lmap pattern $::env(TEST_ENABLE_PINS) {string match $pattern $name}] 1] >= 0 } {
+      incr test_enables
     } else {
       puts "Unconstrained endpoint: $name"
       incr count
     }
+  }
+  if { $test_enables > 0 } {
+    puts "Constraints: $test_enables test enable pins, held by case analysis in sign-off, are not counted"
   }
   if { $count > 0 } {
     utl::error FLW 2 "$count unconstrained endpoints"

@@ -46,8 +46,16 @@ while { $m7_offset < 0 } {
   set m7_offset [expr {$m7_offset + $band_pitch}]
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch [expr {2 * $band_pitch}] -offset 4.0
+
+# M8 straps, a VSS one under each VSS bump
+# The count stops below the top M6 straps. With one strap more, pdngen stretches the M7 straps past them
+# into space that the router uses.
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.84 -number_of_straps 26
+
+# M9 straps, starting with VDD
+# This order puts the bumps of both rails on the centre of a strap.
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.016 -pitch [expr {$band_pitch / 2}] -offset 1.184 \
+  -starts_with POWER
 
 # Via pitches that the kit's spacing rules need on V6 and V8
 add_pdn_connect -grid core -layers {M1 M2}

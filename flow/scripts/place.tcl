@@ -5,6 +5,20 @@ load_stage 4_1_global_place.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Buffer the ports
+# The forwarded clock outputs are held back, because the tree stage builds the chain after their
+# forwarding buffers to match the lanes.
+set forward_nets {}
+foreach group $::env(FORWARD_GROUPS) {
+  set net [[$block findBTerm [lindex [split $group :] 0]] getNet]
+  $net setDoNotTouch 1
+  lappend forward_nets $net
+}
+buffer_ports -inputs -outputs -buffer_cell [lindex $::env(BUFFER_CELL) 0]
+foreach net $forward_nets {
+  $net setDoNotTouch 0
+}
+
 # Repair slew, capacitance and fanout in LVT
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
