@@ -4,9 +4,8 @@ include flow/settings.mk
 include flow/backend.mk
 
 # Final timing repair on the routed database
-# Repair is off, because the detailed route of its hold buffers stops on a pin with no access point
-# (DRT-1231); the final database is then the routed one. ECO_REPAIR=1 turns it on.
-ECO_REPAIR ?= 0
+# ECO_REPAIR=0 writes the routed database unchanged.
+ECO_REPAIR ?= 1
 
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB

@@ -286,3 +286,29 @@ Via stacks from M6 to M8 pass M7 outside its reserved tracks. Signals use M2
 to M7. A third of the M7 tracks, in evenly spaced bands of routing blockage over
 the whole block, is reserved for the fiber-port buses. The static drop limit is
 3% of the supply on each rail, counting 3 mW per SRAM macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 615a05e. From there on an RTL change needs a
+reason from a report, a review or a failing test, and is named in the run
+record that first uses it. The last change before the freeze was the pending
+copy at a further strobe's edge, which the strobe case of the bench called for.
+
+At 53% starting utilization the synthesized netlist gives this outline, which
+can join the limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 289.44 x 144.72 um
+   * - die_area_um2
+     - 41,887.76
+   * - core
+     - 280.80 x 140.40 um at (4.32, 2.16)
+   * - utilization of the core at the floorplan
+     - 53.63%
+

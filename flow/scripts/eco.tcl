@@ -111,7 +111,47 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Route, and route again while the router names pins without an access point
+# An untouched net can meet a pin just across a worker's edge from every access point of that pin
+# (scan_en on the SE bars of the scan flops), and detailed_route then stops with DRT-1231. Dropping
+# that net's wires lets the router reach the pin afresh within the net's global route guides.
+set attempt 1
+while { [catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message] } {
+  set stranded [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if { [llength $stranded] == 0 || $attempt >= 4 } {
+    utl::error FLW 23 "ECO detailed route failed on attempt $attempt: $message"
+  }
+  foreach {- pin} $stranded {
+    set split [string last / $pin]
+    set owner [string range $pin 0 [expr {$split - 1}]]
+    set term [string range $pin [expr {$split + 1}] end]
+    if { $owner == "PIN" } {
+      set object [$block findBTerm $term]
+    } elseif { [set inst [$block findInst $owner]] != "NULL" ||
+               [set inst [$block findInst [string map {\\ {}} $owner]]] != "NULL" } {
+      set object [$inst findITerm $term]
+    } else {
+      set object NULL
+    }
+    if { $object == "NULL" || [$object getNet] == "NULL" } {
+      utl::error FLW 24 "ECO: pin $pin named by the router is not in the block"
+    }
+    set net [$object getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+    puts "ECO: $pin has no access point, the wires of [$net getName] are dropped"
+  }
+  incr attempt
+  puts "ECO: detailed route attempt $attempt"
+}
+set violations [lindex [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log] end]
+if { $violations == "" } {
+  utl::error FLW 25 "ECO: detailed route reported no violation count"
+}
+puts "ECO: routed in $attempt attempts with $violations violations, [dict size $rerouted] nets routed again"
 
 # Fill and write the new final database
 filler_placement $::env(FILL_CELLS)
