@@ -552,7 +552,8 @@ module bwf_tb;
 
   // Stream and frame state
   int     core_phase = 4;
-  longint core_fall_edge = 0;
+  // Count the power-up reset input as fallen before edge 1
+  longint core_fall_edge = 1;
   longint core_rise_edge = 0;
   longint core_applied_edge = -1;
   longint reset_live_edge = -1;
@@ -896,6 +897,40 @@ module bwf_tb;
       fail($sformatf("forwarded clocks %b %b while core_clk is low", tx_fclk0, tx_fclk1));
   end
 
+  // Check that each lane group switches only at a rising edge of its forwarded clock
+  // A lane change can be evaluated ahead of the clock's own edge in the same time step, so a clock
+  // that is high while its last recorded edge was a fall is taken as rising now.
+  realtime fclk0_rise = -1.0;
+  realtime fclk0_fall = -1.0;
+  realtime fclk1_rise = -1.0;
+  realtime fclk1_fall = -1.0;
+  logic [32:0] fclk0_word;
+  logic [32:0] fclk1_word;
+
+  always @(posedge tx_fclk0) fclk0_rise = $realtime;
+  always @(posedge tx_fclk1) fclk1_rise = $realtime;
+
+  // Take each word where the DAC does, at the falling edge
+  always @(negedge tx_fclk0) begin
+    fclk0_fall = $realtime;
+    fclk0_word = {tx0_frame, tx0_data};
+  end
+
+  always @(negedge tx_fclk1) begin
+    fclk1_fall = $realtime;
+    fclk1_word = {tx1_frame, tx1_data};
+  end
+
+  always @(tx0_data or tx0_frame)
+    if (core_phase != 4 && !(tx_fclk0 === 1'b1 && (fclk0_rise == $realtime || fclk0_fall > fclk0_rise)))
+      fail($sformatf("group 0 lanes switched off the rising edge of tx_fclk0 (clock %b, last rise at %0d ps)",
+                     tx_fclk0, longint'(fclk0_rise * 1000.0)));
+
+  always @(tx1_data or tx1_frame)
+    if (core_phase != 4 && !(tx_fclk1 === 1'b1 && (fclk1_rise == $realtime || fclk1_fall > fclk1_rise)))
+      fail($sformatf("group 1 lanes switched off the rising edge of tx_fclk1 (clock %b, last rise at %0d ps)",
+                     tx_fclk1, longint'(fclk1_rise * 1000.0)));
+
   // Loopback from the TX lanes to the RX pins
   always @(negedge rx_clk) rx_data = rx_value;
 
@@ -1171,6 +1206,10 @@ module bwf_tb;
     if (core_phase != 4 && $isunknown({lane0, lane1, frame0, frame1, tready}))
       fail($sformatf("unknown value on the TX lanes or TREADY at edge %0d", cycle));
 
+    // Match the lanes to the words the DAC took after the previous launch edge
+    if (core_phase != 4 && ({frame0, lane0} !== fclk0_word || {frame1, lane1} !== fclk1_word))
+      fail($sformatf("TX lanes at edge %0d are not the words launched at edge %0d", cycle, launch));
+
     // Follow the core reset input
     case (core_phase)
       4: begin
@@ -1248,8 +1287,11 @@ module bwf_tb;
     hist_frame[launch % HIST] = last_frame_start;
 
     // TREADY
+    // Skip edges of the power-up reset before the latest edge that can apply it, because until then
+    // the core holds its arbitrary start state.
     if (core_phase >= 2) begin
-      if (tready) fail($sformatf("TREADY high at edge %0d while the core is in reset or not yet framed", cycle));
+      if (tready && (core_phase != 4 || cycle >= core_fall_edge + 3))
+        fail($sformatf("TREADY high at edge %0d while the core is in reset or not yet framed", cycle));
     end else if (core_phase <= 1) begin
       if (tready && !is_accept_edge(cycle)) fail($sformatf("TREADY high outside slot 0 at edge %0d", cycle));
       if (is_accept_edge(cycle) && core_phase == 0 && check_tready) begin

@@ -48,7 +48,8 @@ set_output_delay -clock tx_fclk1 -min 40 $group1_lanes
 
 # A lane and its forwarded clock leave on the same core_clk edge, so the setup check is moved back
 # onto the launch edge and the hold check forward onto it: both then bound the lane to within
-# 40 ps of the clock's rising edge at the pins
+# 40 ps of the clock's rising edge at the pins. The testbench fails on any lane change away from a
+# rising edge of the group's forwarded clock, and on any word other than the one launched at that edge.
 set_multicycle_path 0 -setup -from [get_clocks core_clk] -to $group0_lanes
 set_multicycle_path -1 -hold -from [get_clocks core_clk] -to $group0_lanes
 set_multicycle_path 0 -setup -from [get_clocks core_clk] -to $group1_lanes
