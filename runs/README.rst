@@ -89,3 +89,13 @@ stage builds the forwarded-clock chains.
      - no marker outside the stock rules
      - 8,068 um² with taps
      - signoff-01.rst
+   * - signoff-02
+     - RTL frozen at 615a05e, flow and bench of c5199ab, from a clean checkout
+     - GDS and whole sign-off run
+     - +7.0 extracted (sign-off)
+     - 0
+     - func −1.0 FF; shift −8.2 FF
+     - 0 (13.7% of tracks)
+     - 0 router violations, no marker outside the stock rules
+     - 8,370 um² with taps
+     - signoff-02.rst

@@ -7,7 +7,7 @@ sends eight subcarriers at 265.6 Msps to the DAC over two forwarded-clock lane
 groups. During the TDD guard period it sends a stored chirp pilot on one
 subcarrier, correlates the ADC loopback, and moves that subcarrier's gain and
 phase correction, which is folded into the beam weights. The block is one flat
-level in ASAP7 at 1.0625 GHz (941 ps), with about 59,000 cells and 20 SRAM
+level in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 20 SRAM
 macros.
 
 ![Placed layout](runs/place.png)
@@ -20,44 +20,58 @@ review findings with their tests are in
 
 ## Status
 
-The design is **not signed off**. The full-size design has been taken to GDS
-once (route-01) and through one whole `signoff run` (signoff-01), which
-failed on the items listed in `signoff/pending`: gate simulation, hold in
-both modes, clock pin slew at TT, unbuffered scan nets and ports, and IR drop.
-Its equivalence and structure failures came from a net name in the written
-netlist, and passed once that was fixed. The RTL is **not frozen**: the bench
-found a strobe case in which the RTL disagrees with the specification. The ECO stage's repair could not be
-routed, so the final database is the routed one.
+The design is **not signed off**. `make signoff` has rebuilt the full-size
+level from a clean checkout of c5199ab to GDS and run the whole
+`signoff run` (signoff-02). Setup is met in both modes at every corner, and
+gate simulation, IR drop, clock slew, DRC and LVS pass. Open are hold
+(func −1.0 ps at FF on 6 endpoints, shift −8.2 ps at FF on 11), slew just
+over the limit on 12 to 22 pins, and the four-state test of the netlists,
+each listed in `signoff/pending`. The run's verdict was SIGNOFF FAIL only
+because four pending rows had nothing left failing under them; they have been
+removed.
 
-Each figure below names its run, described in [runs/](runs/). Bench, mutant
-and coverage figures come from signoff-01 (commit 2c8d7aa, the RTL of
-8b2fcce); route-01 and signoff-01 ran on the commits that record them. The
-own checks ran on route-01's final database.
+The RTL is **frozen** at commit 615a05e (see the plan, section RTL freeze).
+At 53% starting utilization it gives a die of 289.44 x 144.72 um
+(die_area_um2 41,888, core 280.80 x 140.40 um), which can join the limits.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Each figure below names its run, described in [runs/](runs/). signoff-02 and
+its own checks ran on the final database of the clean checkout of c5199ab;
+its figures are recorded in runs/signoff.csv.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-01, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-01, workload | met |
-| bench runs | all pass | 8 of 8 on RTL; every run fails at gate level | signoff-01 | open |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-01 | met |
-| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-01 | met |
-| three-column build | latency at most 11 | 11 | `tests/columns3/run.sh` | met |
-| cells | about 50,000 | 54,138 synthesized, 58,957 routed without fill and taps | signoff-01, route-01 | met |
-| outline | 2:1, 53% start | 289.44 x 144.72 um die, 54.6% at placement | route-01 | met |
-| setup at SS, TT, FF | WNS ≥ 0 | met in func and shift | signoff-01 | met |
-| hold | WNS ≥ 0 | func −7.1 ps at SS, −7.9 at FF; shift −172 ps | signoff-01 | open |
-| TX lanes at the pins | ±40 ps of their clock | worst setup +1.6, hold +4.8 ps at SS | route-01, `tx-skew-report` | met |
-| TX lane to lane skew | 50 ps | 5.4 ps SS, 3.3 ps FF | route-01, `tx-skew-report` | met |
-| RX capture margin | positive | 94.6 ps SS, 127.3 ps FF | route-01, `tx-skew-report` | met |
-| core_clk insertion, skew | 350 ps, 80 ps | 328.0, 53.3 ps SS; 229.6, 44.0 ps FF | route-01, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 87.0, 4.8 ps SS | route-01, `clock-report` | met |
-| clock pin slew at TT | 60 ps | 114.7 ps, 113 pins over | signoff-01 | open |
-| routing, DRC, LVS | clean | 0 violations, no new DRC class, LVS clean | signoff-01 | met |
-| static IR drop | 3% per rail | VDD 3.40%, VSS 7.75% | signoff-01 | open |
-| SLVT share | at most 28% | 1.6% | route-01, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.5% of the core width | route-01, `design-report` | met |
-| scan shift | every chain | 16 chains, 6,429 flops | route-01, `scan-shift` | met |
-| four-state after reset | no unknown control output | RTL passes; netlists 4 of 8 unknown at 20 ns resets | `four-state` | open |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-02, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-02, workload | met |
+| bench runs | all pass | 8 of 8 on RTL; gate level 8 tests from 3 random starts and all ones, both netlists | signoff-02 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-02 | met |
+| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-02 | met |
+| three-column build | latency at most 11 | 11 | `tests/columns3/run.sh`, before the freeze | met |
+| cells | about 50,000 | 54,172 synthesized, 61,286 routed without fill and taps | signoff-02, `design-report` | met |
+| outline | 2:1, 53% start | 289.44 x 144.72 um die, 53.6% at the floorplan | signoff-02 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | +7.0 ps at SS in func, met in shift | signoff-02 | met |
+| hold | WNS ≥ 0 | func −1.0 ps at FF (6 endpoints); shift −0.9 SS, −3.2 TT, −8.2 ps FF | signoff-02 | open |
+| TX lanes at the pins | ±40 ps of their clock | worst setup +2.0, hold +3.8 ps at SS | signoff-02, `tx-skew-report` | met |
+| TX lane to lane skew | 50 ps | 5.2 ps SS, 3.0 ps FF | signoff-02, `tx-skew-report` | met |
+| RX capture margin | positive | 113.8 ps SS, 136.4 ps FF | signoff-02, `tx-skew-report` | met |
+| core_clk insertion, skew | 350 ps, 80 ps | 321.8, 48.0 ps SS; 219.4, 37.9 ps FF | signoff-02, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 88.2, 3.2 ps SS | signoff-02, `clock-report` | met |
+| clock pin slew at TT | 60 ps | 50.1 ps | signoff-02 | met |
+| slew, capacitance | Liberty limits | slew up to 0.339 ns against 0.32 on 12 to 22 pins; ports all buffered | signoff-02 | open |
+| routing, DRC, LVS | clean | 0 violations, no new DRC class, LVS clean | signoff-02 | met |
+| static IR drop | 3% per rail | VDD 2.11%, VSS 2.33% | signoff-02 | met |
+| power | reported | 134.6 mW at TT on the workload | signoff-02 | - |
+| SLVT share | at most 28% | 1.6% | signoff-02, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.5% of the core width | signoff-02, `design-report` | met |
+| scan shift | every chain | 16 chains, 6,429 flops | signoff-02, `scan-shift` | met |
+| four-state after reset | no unknown control output | RTL passes; synthesized netlist 4 of 8 unknown at 20 ns resets, final netlist not run | signoff-02, `four-state` | open |
+
+The four-state miss of the netlists comes from a register of the APB side that
+is not yet reset when the core is released, and whose unknown the core's
+arming logic then keeps. A real start takes a 0 or a 1 there, and the
+specification's handshake rules then perform no command; the simulation with
+unknowns cannot show that, and the netlists pass when the resets are held for
+30 ns.
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The memories have typical-only timing views, so their paths and the IR
@@ -72,19 +86,21 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage on the RTL through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check with its negative test |
-| `make signoff` | the flow to GDS and the hand-off views, the whole `signoff run`, and the own checks below |
-| `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO's repair is off until it routes, and `ECO_REPAIR=1` turns it on |
+| `make signoff` | the flow to GDS and the hand-off views, the whole `signoff run`, and the own checks below; `SIGNOFF_RUN_ARGS=--record` renews runs/signoff.csv |
+| `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO repairs the routed database, and `ECO_REPAIR=0` leaves it as routed |
 | `make views` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin order in `build/views/` ([doc/integration.rst](doc/integration.rst)) |
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
 | `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation; the four-state reset test; the scan shift through every chain |
 | `make design-report-test four-state-test scan-shift-test skew-report-test floorplan-check-test` | each own check on a damaged input, where it must fail |
 | `bash tests/columns3/run.sh` | the three-column build against its schedule |
-| `bash tests/strobe_gap/run.sh` | the strobe case that the RTL misses (a listed failure) |
+| `bash tests/strobe_gap/run.sh` | the strobe case of the specification's section Weights and beams |
+| `bash tests/tx_launch/negative.sh` | the bench's TX launch check on a copy with the lane registers on the falling edge, where it must fail |
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
-`make ci` took 31 minutes on a clean clone of 24caa3e with an empty HOME (sign-off of bench, mutants and coverage 21 minutes), over the 20 minutes aimed at. The
-flow to GDS takes about two hours at 8 threads (detailed routing 57 minutes)
-and a whole sign-off run 45 minutes.
+`make ci` took 43 minutes on a clean clone of c5199ab with an empty HOME, on 6
+cores beside a flow run, and passed all 5 steps. The flow to GDS took 98
+minutes at 8 threads (detailed routing 40, the ECO 33) and the whole sign-off
+run 73 minutes, in signoff-02.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count, so a run repeats exactly. `build/` may be a
