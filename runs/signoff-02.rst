@@ -53,7 +53,9 @@ The run ended in SIGNOFF FAIL with 23 checks passed. The failures of
 gatesim, ir, clocks and record came only from pending rows under which
 nothing failed any more; those rows are gone. Open are slack and electrical,
 each in signoff/pending with its figure. The run recorded its figures in
-runs/signoff.csv.
+runs/signoff.csv. ``signoff run --only ir,clocks,gatesim`` on the same
+database with the new pending list then passed all three (out folder
+so-check).
 
 .. list-table::
    :header-rows: 1
