@@ -134,9 +134,10 @@ The abstract blocks M1 to M9 over the whole block, apart from 24 vertical
 bands on M7 that stay open for the fiber-port buses of the top. Each band is
 4.032 um wide (63 tracks) on a pitch of 12.032 um, the first starting at
 x = 4.352 um. Inside the block these bands are routing blockages, so no
-shape of the block lies in them. The supply pins are the M9 straps (vertical)
-and the M8 straps (horizontal), each 1.6 um wide. Connect the top grid to
-them from above.
+shape of the block lies in them. The supply pins are the M9 straps (vertical),
+1.8 um wide in VDD and VSS pairs on a 6.016 um pitch starting with VDD, and
+the M8 straps (horizontal), 1.5 um wide in pairs on a 5.0 um pitch, 26 of
+them. Connect the top grid to them from above.
 
 Timing at the top
 -----------------

@@ -106,3 +106,8 @@ min = 265.6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: a 2:1 rectangle at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 41888
