@@ -174,3 +174,16 @@ Second review
        so each burst measures the lag again. ``CAL_RESULT`` reports the offset.
      - ``calibration`` and ``rx`` (true lag at L−1 and L+1 gives the same
        response, and the offset is found at every ``rx_clk`` phase)
+   * - S6
+     - With all three resets held for the 20 ns first specified, the APB side
+       is reset only by the third ``apb_clk`` edge, up to 30 ns after the
+       inputs fall, while the core leaves reset about 4 ns after they rise. The
+       core then arms on a request from the APB side's power-up state, and the
+       synthesized netlist leaves ``s_axis_tready``, ``apb_pready``,
+       ``apb_pslverr`` and ``apb_irq`` unknown.
+     - serious
+     - ``core_rst_n`` and ``apb_rst_n`` must be held for 40 ns, four
+       ``apb_clk`` cycles, so every domain is reset before the core leaves
+       reset. ``rx_rst_n`` keeps 20 ns (interface, section Resets).
+     - four-state test of the RTL, the synthesized and the final netlist at
+       the specified minima; the bench's core and APB reset runs at 40 ns

@@ -507,7 +507,7 @@ it is released, two to four of its own clock edges after the input changes.
      - clears
      - effect on the other domains
    * - ``core_rst_n``
-     - 20 ns
+     - 40 ns
      - every core register: configuration, staging buffers, corrections,
        counts, bank validity, beams, both ends of the APB handshakes and of
        the RX FIFO
@@ -518,14 +518,30 @@ it is released, two to four of its own clock edges after the input changes.
      - the RX capture and both ends of the RX FIFO
      - a running burst is aborted and counted; the stream is unaffected
    * - ``apb_rst_n``
-     - 20 ns
+     - 40 ns
      - the APB side and both ends of each handshake
      - core registers keep their values; a command in progress is either
        performed whole or not at all
 
-The minimum of 20 ns is two ``apb_clk`` cycles, the slowest clock that any
-reset must clear. The synchronizers are cleared at once by a shorter pulse too,
-so the length only matters for the pulse width of their flip-flops.
+The minimum low time is set by the slowest domain that a reset clears and by
+the handshakes between that domain and the core. ``core_rst_n`` and
+``apb_rst_n`` both clear the APB side, whose reset is applied by the third
+``apb_clk`` edge after the input falls (the two retiming flops, then the
+logic's own synchronous reset), so up to 30 ns later. Until then the APB side
+holds its power-up state, and so may the request it sends to the core. The
+core leaves reset two to four ``core_clk`` edges after its input rises, and by
+then the request that its synchronizer samples must be the one the APB reset
+has cleared. Four ``apb_clk`` cycles, 40 ns, cover the three edges and the
+phase of the first. ``rx_rst_n`` clears only the RX and core domains, which
+both run at 1.0625 GHz and apply the reset within five edges, so its 20 ns is
+set by the flops' pulse width with a wide margin.
+
+Once every domain is running, a shorter pulse still resets each domain that it
+clears, because the synchronizer's first two flops clear at once and hold the
+reset until two edges after the input rises. The minimum therefore matters at
+power-up, when every register starts unknown. At power-up, assert all three
+resets together, hold each for at least its minimum, and release them in any
+order.
 
 - While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low.
   After it, ``apb_pready`` is held low until the core's acknowledge reads 0, so

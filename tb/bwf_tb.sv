@@ -73,6 +73,11 @@ module bwf_tb;
   );
 
   // Register addresses
+  // Minimum reset low times in ns
+  localparam real CORE_RESET_NS = 40.0;
+  localparam real APB_RESET_NS = 40.0;
+  localparam real RX_RESET_NS = 20.0;
+
   localparam logic [15:0] A_ID = 16'h000;
   localparam logic [15:0] A_CTRL = 16'h004;
   localparam logic [15:0] A_STATUS = 16'h008;
@@ -2243,7 +2248,7 @@ module bwf_tb;
     if (changes > 2) fail($sformatf("lag offset changes %0d times over one rx_clk period", changes));
 
     // Same phase again: the lag stays
-    rx_reset_pulse(20.0);
+    rx_reset_pulse(RX_RESET_NS);
     wait_cycles(200);
     run_burst("repeat at the last phase");
     check_burst_result("repeat at the last phase", lag);
@@ -2262,7 +2267,7 @@ module bwf_tb;
     if (!data[IRQ_RX_FIFO_ERROR]) fail("IRQ_STATUS.RX_FIFO_ERROR not set");
     reg_write(A_RX_ERRORS, 32'h1234);
     reg_check(A_RX_ERRORS, 32'd0, 32'hFFFF_FFFF, "RX_ERRORS after a write");
-    rx_reset_pulse(20.0);
+    rx_reset_pulse(RX_RESET_NS);
     wait_cycles(200);
     guard_rise_at = cycle + 20;
     guard_fall_at = cycle + 20 + guard_length;
@@ -2277,7 +2282,7 @@ module bwf_tb;
     wait_until(guard_fall_at + 4);
     wait_burst_idle(200, "FIFO error in a burst");
     reg_check(A_CAL_ABORTS, 32'd1, 32'hFFFF_FFFF, "CAL_ABORTS after a FIFO error in a burst");
-    rx_reset_pulse(20.0);
+    rx_reset_pulse(RX_RESET_NS);
     wait_cycles(200);
     run_burst("after the FIFO error");
     check_burst_result("after the FIFO error", lag);
@@ -2313,7 +2318,7 @@ module bwf_tb;
     // RX reset alone in mid-stream, at four points of a pointer transfer
     for (int i = 0; i < 4; i++) begin
       wait_rx_phase(37 + i * (period_ps / 4));
-      rx_reset_pulse(20.0);
+      rx_reset_pulse(RX_RESET_NS);
       wait_cycles(300);
       run_burst($sformatf("burst after a mid-stream RX reset %0d", i));
       check_burst_result("after a mid-stream RX reset", lag);
@@ -2329,7 +2334,7 @@ module bwf_tb;
       while (cal_state != 2) @(edge_done);
       wait_cycles(2500 + 37 * i);
       wait_rx_phase(91 + i * (period_ps / 4));
-      rx_reset_pulse(20.0);
+      rx_reset_pulse(RX_RESET_NS);
       wait_until(guard_fall_at + 4);
       wait_burst_idle(200, "mid-burst RX reset");
       reg_check(A_CAL_ABORTS, i + 1, 32'hFFFF_FFFF, "CAL_ABORTS after a mid-burst RX reset");
@@ -2353,7 +2358,7 @@ module bwf_tb;
       end
       wait_rx_phase(53 + i * (period_ps / 4));
       core_rst_n = 1'b0;
-      #20;
+      #(CORE_RESET_NS);
       core_rst_n = 1'b1;
       if (i >= 2) wait_until(guard_fall_at + 4);
       reconfigure_after_core_reset(8'h01, 2);
@@ -2388,7 +2393,7 @@ module bwf_tb;
     end else begin
       core_rst_n = 1'b0;
     end
-    #20;
+    #(which == 0 ? APB_RESET_NS : CORE_RESET_NS);
     apb_rst_n = 1'b1;
     core_rst_n = 1'b1;
   endtask
@@ -2512,7 +2517,7 @@ module bwf_tb;
             if (data[2]) begin
               // Clear a performed refold with a core reset
               core_rst_n = 1'b0;
-              #20;
+              #(CORE_RESET_NS);
               core_rst_n = 1'b1;
               model_core_reset_pending();
               apb_read_retry(A_CTRL, data, first_error);
@@ -2591,7 +2596,7 @@ module bwf_tb;
       wait_until(at_edge);
       #(0.05 + real'(j / 4) * real'(period_ps) * 0.0005);
       core_rst_n = 1'b0;
-      #20;
+      #(CORE_RESET_NS);
       core_rst_n = 1'b1;
       while (core_phase != 0) @(edge_done);
       if (core_applied_edge < 0) fail("core reset edge not seen on the lanes");
@@ -2630,10 +2635,11 @@ module bwf_tb;
             apb_rst_n = 1'b0;
             apb_abandon = 1'b1;
           end
-          #20;
-          core_rst_n = 1'b1;
-          rx_rst_n = 1'b1;
-          apb_rst_n = 1'b1;
+          fork
+            #(CORE_RESET_NS) core_rst_n = 1'b1;
+            #(RX_RESET_NS) rx_rst_n = 1'b1;
+            #(APB_RESET_NS) apb_rst_n = 1'b1;
+          join
         end
       join
       apb_abandon = 1'b0;
@@ -2845,7 +2851,7 @@ module bwf_tb;
     reg_write(A_CAL_FLOOR, 32'h1_0203);
     for (int k = 0; k < 8; k++) reg_write(A_CORR + 16'(4 * k), pack16(-3000 - 100 * k, 2000 + 100 * k));
     core_rst_n = 1'b0;
-    #20;
+    #(CORE_RESET_NS);
     core_rst_n = 1'b1;
     model_core_reset_pending();
     apb_read_retry(A_CTRL, data, error);

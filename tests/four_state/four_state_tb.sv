@@ -161,7 +161,10 @@ module four_state_tb;
 
   // Reset timing in ns
   real reset_start = 8.1;
-  real reset_low = 20.0;
+  real core_low = 40.0;
+  real apb_low = 40.0;
+  real rx_low = 20.0;
+  real reset_low;
   real settle = 40.0;
   real window = 400.0;
   integer control_count;
@@ -172,19 +175,27 @@ module four_state_tb;
   initial begin
     if ($value$plusargs("window=%f", window))
       $display("four_state: window of %0.1f ns", window);
-    if ($value$plusargs("reset_low=%f", reset_low))
-      $display("four_state: resets low for %0.1f ns", reset_low);
+    if ($value$plusargs("reset_start=%f", reset_start))
+      $display("four_state: resets fall at %0.1f ns", reset_start);
+    if ($value$plusargs("reset_low=%f", reset_low)) begin
+      core_low = reset_low;
+      apb_low = reset_low;
+      rx_low = reset_low;
+    end
+    $display("four_state: core_rst_n low for %0.1f ns, apb_rst_n %0.1f ns, rx_rst_n %0.1f ns",
+             core_low, apb_low, rx_low);
 
-    // Assert the three resets together for their minimum low time
+    // Assert the three resets together, each for its minimum low time
     #(reset_start);
     core_rst_n = 1'b0;
     rx_rst_n = 1'b0;
     apb_rst_n = 1'b0;
     $display("four_state: resets low at %0.3f ns", $realtime);
-    #(reset_low);
-    core_rst_n = 1'b1;
-    rx_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
+    fork
+      #(core_low) core_rst_n = 1'b1;
+      #(apb_low) apb_rst_n = 1'b1;
+      #(rx_low) rx_rst_n = 1'b1;
+    join
     $display("four_state: resets high at %0.3f ns", $realtime);
 
     // Leave four apb_clk edges for every domain to be released
