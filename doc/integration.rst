@@ -46,6 +46,10 @@ Every view except the two black boxes is built from the final database
      - black boxes
      - the DAC and the ADC loopback, as empty modules with the ports that face
        the block
+   * - ``views/fiber_dac.lib``, ``views/fiber_adc.max.lib``,
+       ``views/fiber_adc.min.lib``, ``views/fiber_*.lef``
+     - black-box timing and abstracts
+     - the interface budgets that the block faces, at both corners
 
 The two constraint files differ only in the registers that the port budgets
 take as reference, because each is chosen nearest the mean clock arrival of
@@ -263,6 +267,51 @@ clock, and their outputs clock-to-output arcs. The block's own budgets for
 them are in the constraint files. The resets are asynchronous in assertion.
 Their arcs come from the one-period bound on the reset inputs, and the top
 must not time them as synchronous data.
+
+Black boxes and the integration check
+-------------------------------------
+
+The DAC and the ADC are delivered as black boxes. Their timing views hold the
+interface budgets and serve at both corners. No document gives the DAC's own
+window, so its view asks for the whole word that the ±40 ps lane budget leaves
+around a falling edge half a period after the rising one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - timing
+   * - ``fiber_dac.lib``
+     - every lane must be stable from 430.5 ps before to 430.5 ps after the
+       falling edge of its group's forwarded clock, with 10 fF on each pin
+   * - ``fiber_adc.max.lib``, ``fiber_adc.min.lib``
+     - ``rx_data`` changes 741 ps (read with ``-max``) and 200 ps (read with
+       ``-min``) after the rising edge of ``rx_clk``
+
+The LEF abstracts of the black boxes only let you link a top netlist. Their
+outlines and pins are placeholders.
+
+``make lane-report`` writes a per-lane table of the final database for each
+corner: each TX lane's skew against its forwarded clock, each RX lane's
+capture margin, the worst lane of each group and the lane-to-lane skew. It
+fails if a lane is outside its budget.
+
+``make integration-check`` times the views with both black boxes in a small
+top netlist (``tests/integration``), one corner a session. It compares the
+model's arrivals and RX requirements with the per-lane table and fails when
+they differ by more than 2 ps. Because the model carries only the latest
+arrival, DAC hold is also judged from the block's earliest arrival. It also
+checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
+``make integration-check-test`` shows the check failing on damaged copies of
+the views.
+
+On signoff-02's database the model agrees with the block within 1 ps on every
+lane, and the abstract matches the GDS and the pin order. At SS the forwarded
+clocks are high for about 508 ps, so the DAC samples 38 ps late in the word,
+and every TX lane misses the DAC's hold window by 7 to 10 ps on the model and
+by 21 to 24 ps from the block's earliest arrivals. At FF every lane meets the
+window with at least 13 ps. This is open: the forwarded clock's rise and fall
+must be balanced in the block, or the DAC must accept a narrower hold side.
 
 What the model does not cover
 -----------------------------

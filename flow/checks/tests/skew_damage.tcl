@@ -5,7 +5,17 @@ set block [ord::get_db_block]
 set slow_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set count 0
 foreach inst [$block getInsts] {
-  if { [string match tx_fclk0_chain* [$inst getName]] && [$inst getName] != "tx_fclk0_chain4" } {
+  if { ![string match tx_fclk0_chain* [$inst getName]] } {
+    continue
+  }
+  # Keep the output buffer, whose net is the port's
+  set drives_port 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [llength [[$iterm getNet] getBTerms]] > 0 } {
+      set drives_port 1
+    }
+  }
+  if { !$drives_port } {
     $inst setDoNotTouch 0
     $inst swapMaster $slow_master
     puts "slowed [$inst getName] to HB4xp67_ASAP7_75t_L"
