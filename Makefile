@@ -11,13 +11,14 @@ export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB
 export RTL_FILES ABC_EXE ABC_DELAY_PS DONT_USE_CELLS FLOP_CELLS ASYNC_FLOP_CELL ASYNC_FLOP_SOURCE
 export TIE_HI TIE_LO BUFFER_CELL SDC_FILE TEST_ENABLE_PINS
-export UTILIZATION ASPECT CORE_MARGIN_X CORE_MARGIN_Y MACRO_CHANNEL MACRO_GAP EAST_STRIP
+export UTILIZATION ASPECT CORE_HEIGHT DIE_WIDTH DIE_HEIGHT DIE_AREA_MAX CORE_MARGIN_X CORE_MARGIN_Y MACRO_CHANNEL MACRO_GAP EAST_STRIP
 export MACRO_HALO_X MACRO_HALO_Y TAP_CELL TAP_DISTANCE PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export M7_BAND_PITCH_TRACKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER
 export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST_STAGE SETUP_MARGIN_PS
 export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS CLOCK_GATE_CELL CLOCK_GATE_SINKS CLOCK_LEAF_SLEW_PS CLOCK_LEAF_SPAN
 export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER ECO_REPAIR HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS
+export ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD_MARGIN_PS ECO_SLEW_MARGIN SDC_SHIFT
 export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
@@ -94,16 +95,29 @@ route: global_route
 	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
 
 # The ECO repairs what the routed database still misses and writes the final database
+# A shift pass repairs hold in scan shift, then a functional pass repairs slew, setup and hold, each on
+# parasitics extracted from the database before it, and both modes are reported on the result.
+ECO_STEPS = \
+  EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_3_fill.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+  ECO_MODE=shift SDC_FILE=$(SDC_SHIFT) ECO_INPUT=6_3_fill ECO_OUTPUT=6_4_shift $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  EXTRACT_ODB=6_4_shift.odb EXTRACT_SPEF=6_4_shift.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  EXTRACT_ODB=6_final.odb EXTRACT_SPEF=6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+  ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
+  ECO_MODE=shift SDC_FILE=$(SDC_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl
+
 eco: route
-	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def" \
-	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(RESULTS_DIR)/6_3_fill.odb" \
-	  "SDC_FILE=$(SDC_FILE) ECO_REPAIR=$(ECO_REPAIR)" -- bash -c "EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_eco_before.spef \
-	    $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/eco.tcl"
+	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef" \
+	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_check.tcl $(RESULTS_DIR)/6_3_fill.odb" \
+	  "ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)" \
+	  -- bash -c "$(ECO_STEPS)"
 
 gds: eco
-	@$(STAGE) gds "$(RESULTS_DIR)/6_final.gds" \
-	  "flow/backend.mk $(SCRIPTS)/gds.py $(GDS_FILES) $(KLAYOUT_TECH) $(RESULTS_DIR)/6_final.def" "" -- \
-	  klayout -zz -r $(SCRIPTS)/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.gds
+	@$(STAGE) gds "$(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/reports/route.png" \
+	  "flow/backend.mk $(SCRIPTS)/gds.py $(SCRIPTS)/route_picture.py $(GDS_FILES) $(KLAYOUT_TECH) $(RESULTS_DIR)/6_final.def" "" -- \
+	  bash -c "klayout -zz -r $(SCRIPTS)/gds.py -rd def_file=$(RESULTS_DIR)/6_final.def -rd gds_file=$(RESULTS_DIR)/6_final.gds && \
+	    klayout -zz -r $(SCRIPTS)/route_picture.py -rd gds_file=$(RESULTS_DIR)/6_final.gds \
+	      -rd png_file=$(RESULTS_DIR)/reports/route.png -rd width_px=1600"
 
 # Hand-off views of the final database, one session a corner
 VIEWS_DIR = $(BUILD_DIR)/views
@@ -142,6 +156,7 @@ clean:
 	rm -rf $(RESULTS_DIR)
 
 include flow/ci.mk
+include flow/handoff.mk
 
 # Rebuild the level to GDS, then run the sign-off and the project's own checks
 # Every step runs even after a failure, and the summary counts them.
@@ -160,10 +175,17 @@ design-report-test:
 	SDC_FILE=$(SDC_FUNC) bash flow/checks/tests/design_report.sh $(REPORT_ODB)
 
 # Four-state reset test of the RTL, the synthesized netlist and the final database
+# The resets fall 0.1, 3.1 and 9.9 ns after a rising apb_clk edge, since the phase decides how late
+# the APB side takes its reset.
+FOUR_STATE_STARTS = 5.1 8.1 14.9
 four-state:
-	bash tests/four_state/run.sh rtl
-	bash tests/four_state/run.sh $(RESULTS_DIR)/1_synth.v
-	bash tests/four_state/run.sh $(FINAL_ODB)
+	@failed=0; \
+	for start in $(FOUR_STATE_STARTS); do \
+	  for source in rtl $(RESULTS_DIR)/1_synth.v $(FINAL_ODB); do \
+	    FOUR_STATE_OUT=$(BUILD_DIR)/checks/four_state/start_$$start \
+	      bash tests/four_state/run.sh $$source +reset_start=$$start || failed=$$((failed + 1)); done; done; \
+	echo "four_state: $$failed of 9 runs failed"; \
+	test $$failed -eq 0
 
 four-state-test:
 	bash tests/four_state/negative.sh $(RESULTS_DIR)/1_synth.v
@@ -196,5 +218,7 @@ signoff:
 	step design-report $(MAKE) --no-print-directory design-report; \
 	step four-state $(MAKE) --no-print-directory four-state; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	step lane-report $(MAKE) --no-print-directory lane-report; \
+	step integration-check $(MAKE) --no-print-directory integration-check; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

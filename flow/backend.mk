@@ -43,6 +43,13 @@ FORWARD_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_SL
 HOLD_MARGIN_PS = 5
 SHIFT_HOLD_MARGIN_PS = 10
 
+# ECO margins on the routed parasitics
+# A net that the ECO reroutes comes out up to 6 ps faster than its global route estimate, so the hold
+# margin is twice the tree stage's. Slew is repaired 10% inside its limit for the same reason.
+ECO_HOLD_MARGIN_PS = 10
+ECO_SHIFT_HOLD_MARGIN_PS = 10
+ECO_SLEW_MARGIN = 10
+
 # Routing and fill
 ROUTING_ADJUSTMENT = 0.25
 FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -48,6 +48,12 @@ TEST_ENABLE_PINS = */SE
 # Floorplan
 UTILIZATION = 0.53
 ASPECT = 2.0
+
+# Frozen outline, sized from the frozen netlist at 53% utilization
+CORE_HEIGHT = 140.40
+DIE_WIDTH = 289.44
+DIE_HEIGHT = 144.72
+DIE_AREA_MAX = 41888
 CORE_MARGIN_Y = 2.16
 CORE_MARGIN_X = 4.32
 MACRO_CHANNEL = 12.0

@@ -75,6 +75,13 @@ item outline [near $aspect $::env(ASPECT) 0.02] \
   [format "core %.2f x %.2f um, aspect %.3f, target %.1f" \
     [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect $::env(ASPECT)]
 
+# Hold the die to the frozen outline and its area to the goal
+set die_area [expr {$die_width * $die_height}]
+item die_outline [expr {[near $die_width $::env(DIE_WIDTH) $grid] && [near $die_height $::env(DIE_HEIGHT) $grid]}] \
+  [format "die %.3f x %.3f um, frozen outline %.2f x %.2f um" $die_width $die_height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+item die_area [expr {$die_area <= $::env(DIE_AREA_MAX)}] \
+  [format "%.2f um2, at most %d" $die_area $::env(DIE_AREA_MAX)]
+
 # Find the macros of each row, west to east
 set south_row {codebook2 codebook3 codebook4 codebook5 bank_a0 bank_b0 bank_a1 bank_b1 bank_a2 bank_b2}
 set north_row {codebook0 codebook1 bank_a3 bank_b3 bank_a4 bank_b4 bank_a5 bank_b5 pilot0 pilot1}

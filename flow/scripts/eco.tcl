@@ -1,16 +1,26 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, in one mode
+# The shift pass runs first and the functional pass last, so that functional setup and hold are
+# repaired and reported on what shift repair left.
 source [file dirname [info script]]/corners.tcl
 
+set mode $::env(ECO_MODE)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
 set ::clock_tree_built 1
-load_stage 6_3_fill.odb
-leave_out_lanes
+load_stage $input.odb
+if { $mode == "func" } {
+  leave_out_lanes
+}
 set block [ord::get_db_block]
 
 # Time on the routed parasitics, one annotation a corner
 foreach corner $::corners {
-  read_spef -corner $corner $results/6_eco_before.spef
+  read_spef -corner $corner $results/$input.spef
 }
-report_corners eco_before
+report_corners ${output}_before
+report_check_types -max_slew -max_capacitance -violators > $reports/${output}_before_electrical.rpt
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO: $mode mode, $electrical slew and capacitance misses before repair"
 
 # Rename each net that shares its name with an instance or with a port it does not reach
 # The clock stage names a clock gate's copy and its output net alike, and synthesis named the constant
@@ -30,7 +40,7 @@ proc rename_clashing_nets {} {
 }
 
 # Leave the database as it is when nothing fails
-set failing 0
+set failing [expr {$mode == "func" ? $electrical : 0}]
 foreach corner $::corners {
   foreach side {-max -min} {
     if { [sta::worst_slack -corner $corner $side] < 0 } {
@@ -45,9 +55,12 @@ if { $failing == 0 || !$::env(ECO_REPAIR) } {
     puts "ECO: repair is switched off, the routed database is written unchanged with $failing corner checks failing"
   }
   rename_clashing_nets
-  write_stage 6_final
-  write_def $results/6_final.def
-  write_verilog $results/6_final.v
+  write_stage $output
+  file copy -force $results/$input.spef $results/$output.spef
+  if { $output == "6_final" } {
+    write_def $results/6_final.def
+    write_verilog $results/6_final.v
+  }
   exit
 }
 
@@ -58,10 +71,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed parasitics, with global routing kept incremental
+# Slew is repaired with a margin because a net that repair touches is timed on its global route
+# until it is routed again. Setup is repaired again after hold repair.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 5
+if { $mode == "func" } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
+}
+report_corners ${output}_repaired
 
 # Legalize only new and resized cells
 set changed {}
@@ -112,62 +134,19 @@ foreach inst [$block getInsts] {
 puts "ECO: [dict size $rerouted] nets to route again"
 global_route -end_incremental
 
-# Route, and route again while the router names pins without an access point
-# An untouched net can meet a pin just across a worker's edge from every access point of that pin
-# (scan_en on the SE bars of the scan flops), and detailed_route then stops with DRT-1231. Dropping
-# that net's wires lets the router reach the pin afresh within the net's global route guides.
-set attempt 1
-while { [catch {tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -verbose 1]} message] } {
-  set stranded [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if { [llength $stranded] == 0 || $attempt >= 4 } {
-    utl::error FLW 23 "ECO detailed route failed on attempt $attempt: $message"
-  }
-  foreach {- pin} $stranded {
-    set split [string last / $pin]
-    set owner [string range $pin 0 [expr {$split - 1}]]
-    set term [string range $pin [expr {$split + 1}] end]
-    if { $owner == "PIN" } {
-      set object [$block findBTerm $term]
-    } elseif { [set inst [$block findInst $owner]] != "NULL" ||
-               [set inst [$block findInst [string map {\\ {}} $owner]]] != "NULL" } {
-      set object [$inst findITerm $term]
-    } else {
-      set object NULL
-    }
-    if { $object == "NULL" || [$object getNet] == "NULL" } {
-      utl::error FLW 24 "ECO: pin $pin named by the router is not in the block"
-    }
-    set net [$object getNet]
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-    puts "ECO: $pin has no access point, the wires of [$net getName] are dropped"
-  }
-  incr attempt
-  puts "ECO: detailed route attempt $attempt"
-}
-set violations [lindex [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log] end]
-if { $violations == "" } {
-  utl::error FLW 25 "ECO: detailed route reported no violation count"
-}
-puts "ECO: routed in $attempt attempts with $violations violations, [dict size $rerouted] nets routed again"
+# Route until clean
+source [file dirname [info script]]/eco_route.tcl
+set attempt [route_eco $reports/eco_drc.rpt rerouted]
+puts "ECO: routed clean in $attempt attempts, [dict size $rerouted] nets routed again"
 
-# Fill and write the new final database
+# Fill and write the new database
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 check_supplies
 rename_clashing_nets
-write_stage 6_final
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-
-# Report timing on parasitics extracted afresh
-define_process_corner -ext_model_index 0 $::env(RCX_RULES)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_final.spef
-foreach corner $::corners {
-  read_spef -corner $corner $results/6_final.spef
+write_stage $output
+if { $output == "6_final" } {
+  write_def $results/6_final.def
+  write_verilog $results/6_final.v
 }
-report_corners eco

@@ -45,11 +45,9 @@ proc find_macro {name} {
   return [lindex $found 0]
 }
 
-# Size the core
-# The core height steps by 2.16 um, where rows (0.27 um) and the M4 tracks of the macro pins
+# Core and pair sizes
+# The core height is a multiple of 2.16 um, where rows (0.27 um) and the M4 tracks of the macro pins
 # (0.048 um) coincide, so both macro rows sit flush with the core edges and on track.
-set step 2.16
-set utilization $::env(UTILIZATION)
 set aspect $::env(ASPECT)
 set margin_x $::env(CORE_MARGIN_X)
 set margin_y $::env(CORE_MARGIN_Y)
@@ -57,11 +55,6 @@ set channel $::env(MACRO_CHANNEL)
 set gap $::env(MACRO_GAP)
 set pair_width [expr {2 * $macro_width + $channel}]
 set row_width [expr {5 * $pair_width + 4 * $gap}]
-
-proc core_height {area} {
-  global aspect step
-  return [expr {$step * round(sqrt($area / $aspect) / $step)}]
-}
 
 # Build rows, macros and taps for one core height
 proc build_floorplan {height} {
@@ -114,26 +107,12 @@ proc tap_area {} {
   return $area
 }
 
-# Size from cells and macros, then again with the taps of that core
-set height [core_height [expr {($cell_area + $macro_area) / $utilization}]]
+# Build the frozen outline
+# The core was sized once from the frozen netlist at the starting utilization. Later hold buffers
+# or sizing must fit inside it, so the height is a fixed figure rather than derived again.
+set height $::env(CORE_HEIGHT)
 set west_strip [build_floorplan $height]
 set taps [tap_area]
-set resized [core_height [expr {($cell_area + $macro_area + $taps) / $utilization}]]
-if { $resized != $height } {
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] == "CORE_WELLTAP" } {
-      odb::dbInst_destroy $inst
-    } elseif { [[$inst getMaster] isBlock] } {
-      $inst setPlacementStatus NONE
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-  }
-  set height $resized
-  set west_strip [build_floorplan $height]
-  set taps [tap_area]
-}
 set width [expr {$aspect * $height}]
 check_macros
 

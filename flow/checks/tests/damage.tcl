@@ -23,4 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Grow the die by one row step
+set die [$block getDieArea]
+set grown [odb::Rect]
+$grown init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + round(2.16 * $dbu)}]
+$block setDieArea $grown
+puts "grew the die by 2.16 um in height"
+
 write_db $::env(BAD_ODB)
