@@ -295,8 +295,11 @@ reason from a report, a review or a failing test, and is named in the run
 record that first uses it. The last change before the freeze was the pending
 copy at a further strobe's edge, which the strobe case of the bench called for.
 
-At 53% starting utilization the synthesized netlist gives this outline, which
-can join the limits:
+At 53% starting utilization the synthesized netlist gave this outline. It is
+now a goal of the limits (``die_area_um2`` at most 41,888), and the flow builds
+it from fixed figures (``CORE_HEIGHT``, ``DIE_WIDTH`` and ``DIE_HEIGHT`` in
+``flow/settings.mk``) rather than from the cell area, so hold buffers or a
+sizing change cannot grow it. The floorplan check holds the die to it.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,8 @@ BUFFER_CELL = BUFx2_ASAP7_75t_L A Y
 SDC_FUNC = flow/constraints/bwf_func.sdc
 SDC_SHIFT = flow/constraints/bwf_shift.sdc
 SDC_FLOW = flow/constraints/bwf_flow.sdc
-SDC_FILES = $(SDC_FLOW) $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/bwf_ports.sdc
+SDC_FLOW_SHIFT = flow/constraints/bwf_flow_shift.sdc
+SDC_FILES = $(SDC_FLOW) $(SDC_FLOW_SHIFT) $(SDC_FUNC) $(SDC_SHIFT) flow/constraints/bwf_ports.sdc
 SDC_FILE ?= $(SDC_FLOW)
 TEST_ENABLE_PINS = */SE
 
