@@ -99,3 +99,13 @@ stage builds the forwarded-clock chains.
      - 0 router violations, no marker outside the stock rules
      - 8,370 um² with taps
      - signoff-02.rst
+   * - signoff-03
+     - signoff-02's routed database, ECO of 2df0157 in shift then func mode, by hand
+     - ECO and whole sign-off run
+     - +7.5 extracted (own report)
+     - 0
+     - func met; shift −2.0 FF on 2 endpoints
+     - 0
+     - 169 after the first ECO route, 0 after routing the nets in them again
+     - 8,370 um² with taps, before 913 ECO cells
+     - signoff-03.rst
