@@ -105,9 +105,10 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores. It took 22 minutes 23 seconds on a clean clone of 93a3d78
-with an empty HOME, on 7 cores of a loaded machine, and passed all 5 steps;
-the mutants check, most of it one compile on one core, sets the time. The flow to GDS took 98
+at 11 and 4 cores. On a clean clone of 5a8a312 with an empty HOME it passed
+all 5 steps in 17 minutes 33 seconds on the 15 cores of an idle machine (22
+minutes 23 seconds on 7 loaded cores for 93a3d78); the mutants check, most of
+it one compile on one core, sets the time. The flow to GDS took 98
 minutes at 8 threads (detailed routing 40, the ECO 33) and the whole sign-off
 run 73 minutes, in signoff-02.
 
