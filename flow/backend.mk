@@ -19,6 +19,14 @@ CLOCK_TREE_OPTIONS =
 CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 CLOCK_GATE_SINKS = 300
 MACRO_CLOCK_PIN = clk
+# Each memory is clocked from a copy of the tree buffer nearest the root among those at most
+# MEMORY_CLOCK_LEVELS above its nearest leaf and within MEMORY_CLOCK_RADIUS um of its clock pin.
+# Hung on the nearest leaf, the memories were clocked 17.6 ps after their launching registers on
+# average at FF, and 4,546 of 5,251 hold buffers of the tree stage served their inputs (signoff-02),
+# while their inputs had at least 120 ps of setup slack at SS and their outputs 149 ps of hold
+# slack at FF (signoff-03).
+MEMORY_CLOCK_LEVELS = 2
+MEMORY_CLOCK_RADIUS = 60
 
 # Clock leaves over this slew at SS on the placement estimate are split into groups of at most
 # this span (um), to keep the clock pins under the limit at TT once routed

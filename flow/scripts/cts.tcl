@@ -111,13 +111,17 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -delay_buffer_derate $::env(CLOCK_DELAY_BUFFER_DERATE) -apply_ndr none {*}$::env(CLOCK_TREE_OPTIONS)
 
-# Hang each memory on the nearest leaf of its clock's register tree
+# Hang each memory on its clock's register tree, up to MEMORY_CLOCK_LEVELS buffers above the nearest leaf
+set dbu [$block getDbUnitsPerMicron]
 foreach pair $macro_pins {
   lassign $pair iterm net_name
-  set leaves [clock_leaf_nets [$block findNet $net_name]]
-  lassign [hang_on_nearest_leaf $iterm $leaves] leaf distance
-  puts [format "Clock tree: %s beside %s, whose driver is %.1f um away" [[$iterm getInst] getName] [$leaf getName] \
-    [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+  set root [$block findNet $net_name]
+  set leaves [clock_leaf_nets $root]
+  lassign [hang_on_nearest_leaf $iterm $leaves [clock_tree_buffers $root] $::env(MEMORY_CLOCK_LEVELS) \
+    [expr {round($::env(MEMORY_CLOCK_RADIUS) * $dbu)}]] leaf distance tap tap_distance raised
+  puts [format "Clock tree: %s on a copy of %s, %d levels above leaf %s, %.1f um away (leaf %.1f um)" \
+    [[$iterm getInst] getName] [$tap getName] $raised [$leaf getName] [expr {$tap_distance / double($dbu)}] \
+    [expr {$distance / double($dbu)}]]
 }
 
 # Make every lane path alike and keep repair off it

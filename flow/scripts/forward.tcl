@@ -51,10 +51,46 @@ proc iterm_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Clock a memory from its own copy of the nearest leaf buffer, placed beside that buffer
-# The copy hangs on the leaf buffer's input, so the memory is clocked with that leaf's registers.
-# Placed beside the leaf, the copy adds no wire to the net above, whose other leaves keep their timing.
-proc hang_on_nearest_leaf {iterm leaves} {
+# Return the buffers of a clock tree with their depth in buffers below the root net
+# The walk passes buffers only, so that every buffer returned carries the clock uninverted, and stops
+# at clock gates, inverters and registers.
+proc clock_tree_buffers {root_net} {
+  set depths [dict create]
+  set pending [list [list $root_net 0]]
+  set seen [dict create]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] net depth
+    set pending [lrange $pending 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        continue
+      }
+      dict set depths [$inst getName] [list $inst [expr {$depth + 1}]]
+      set output [$inst findITerm Y]
+      if { [$output getNet] != "NULL" } {
+        lappend pending [list [$output getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $depths
+}
+
+# Clock a memory from its own copy of a buffer of its clock's register tree
+# The copy hangs on that buffer's input and sits beside it, so it adds no wire to the net above,
+# whose other loads keep their timing. The buffer is the nearest leaf buffer, or, with levels above
+# zero, the buffer closest to the root among those at most levels above the leaf and within radius
+# (database units) of the memory's clock pin, which clocks the memory that many buffers earlier.
+# The memories' inputs then meet their hold with fewer delay buffers, while the memories' setup is
+# ample (see the hold-buffer classes in the run records).
+proc hang_on_nearest_leaf {iterm leaves {tree_buffers {}} {levels 0} {radius 0}} {
   set block [ord::get_db_block]
   lassign [iterm_center $iterm] x y
   set best "NULL"
@@ -68,17 +104,44 @@ proc hang_on_nearest_leaf {iterm leaves} {
     }
   }
   set leaf_buffer [[driver_iterm $best] getInst]
+  set tap $leaf_buffer
+  set tap_distance $best_distance
+  set raised 0
+  if { $levels > 0 } {
+    if { ![dict exists $tree_buffers [$leaf_buffer getName]] } {
+      utl::error FLW 38 "leaf buffer [$leaf_buffer getName] is not in its clock tree"
+    }
+    set leaf_depth [lindex [dict get $tree_buffers [$leaf_buffer getName]] 1]
+    set tap_depth $leaf_depth
+    dict for {name entry} $tree_buffers {
+      lassign $entry inst depth
+      if { $depth < $leaf_depth - $levels || $depth > $tap_depth } {
+        continue
+      }
+      lassign [iterm_center [$inst findITerm Y]] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if { $distance > $radius } {
+        continue
+      }
+      if { $depth < $tap_depth || $distance < $tap_distance } {
+        set tap $inst
+        set tap_depth $depth
+        set tap_distance $distance
+      }
+    }
+    set raised [expr {$leaf_depth - $tap_depth}]
+  }
   set name "clkbuf_[string map {. _} [[$iterm getInst] getName]]"
-  set copy [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  lassign [$leaf_buffer getLocation] leaf_x leaf_y
-  $copy setLocation $leaf_x $leaf_y
+  set copy [odb::dbInst_create $block [$tap getMaster] $name]
+  lassign [$tap getLocation] tap_x tap_y
+  $copy setLocation $tap_x $tap_y
   $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$copy findITerm A] connect [[$tap findITerm A] getNet]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $iterm connect $net
-  return [list $best $best_distance]
+  return [list $best $best_distance $tap $tap_distance $raised]
 }
 
 # Return the cells from the lane port back to its register, output buffer first
@@ -110,9 +173,14 @@ proc lane_path {port} {
 }
 
 # Add the delay chain and the lane output buffer between a forwarding buffer and its port
+# The chain may hold inverters and gates with their inputs tied, as long as it inverts an even number of times.
 proc build_forward_chain {port forward_inst masters} {
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set inverting [llength [lsearch -all -regexp $masters {^(INV|NAND|NOR)}]]
+  if { $inverting % 2 } {
+    utl::error FLW 34 "the chain {$masters} of $port inverts $inverting times, not an even number"
+  }
   set port_net [[$block findBTerm $port] getNet]
   lassign [$forward_inst getLocation] x y
   set output [$forward_inst findITerm Y]
@@ -131,7 +199,12 @@ proc build_forward_chain {port forward_inst masters} {
     set inst [odb::dbInst_create $block $master "${port}_chain$index"]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
+    # A gate of the chain, such as a NAND2 used as an inverter, gets the clock on every input
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getIoType] == "INPUT" && [$mterm getSigType] == "SIGNAL" } {
+        [$inst findITerm [$mterm getName]] connect $net
+      }
+    }
     [$inst findITerm Y] connect $port_net
     set output [$inst findITerm Y]
     lappend cells $inst
