@@ -3,6 +3,7 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 set slow_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set slow_inverter [[ord::get_db] findMaster INVxp33_ASAP7_75t_L]
 set count 0
 foreach inst [$block getInsts] {
   if { ![string match tx_fclk0_chain* [$inst getName]] } {
@@ -15,10 +16,19 @@ foreach inst [$block getInsts] {
       set drives_port 1
     }
   }
+  # Swap buffers and inverters for slow ones of the same sense, and leave gates
+  set master [[$inst getMaster] getName]
+  if { [string match BUF* $master] } {
+    set slow $slow_master
+  } elseif { [string match INV* $master] } {
+    set slow $slow_inverter
+  } else {
+    set drives_port 1
+  }
   if { !$drives_port } {
     $inst setDoNotTouch 0
-    $inst swapMaster $slow_master
-    puts "slowed [$inst getName] to HB4xp67_ASAP7_75t_L"
+    $inst swapMaster $slow
+    puts "slowed [$inst getName] to [$slow getName]"
     incr count
   }
 }
