@@ -140,9 +140,74 @@ foreach port [all_inputs] {
   sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall min_max
 }
 
+# Return the driver of a net in the database
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Return the net that drives the one signal net into a cell's inputs, tied inputs counting once
+proc input_net {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if { [llength $nets] != 1 } {
+    utl::error FLW 92 "[$inst getName] has [llength $nets] input nets, not one"
+  }
+  return [lindex $nets 0]
+}
+
+# Return the clock net of the register that launches a lane
+proc lane_clock_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set inst [$driver getInst]
+    if { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+      return [[$inst findITerm CLK] getNet]
+    }
+    set net [input_net $inst]
+  }
+  utl::error FLW 93 "no launching register found behind $port"
+}
+
+# Return the pin where a forwarded clock's path leaves its lanes' clock net
+# The forwarded clock is walked back from its port through the chain until it reaches the net
+# that also clocks the lane registers. The paths share everything up to that net's driver.
+proc common_clock_pin {clock_port lane_port} {
+  set lane_net [lane_clock_net $lane_port]
+  set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if { $net == $lane_net } {
+      set driver [net_driver $net]
+      return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    }
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set net [input_net [$driver getInst]]
+  }
+  utl::error FLW 94 "$clock_port does not reach the clock net of $lane_port's register"
+}
+
 # List the late and early arrival of each TX lane and of its clock's edges
 # Before is the time from the lane's latest switch to the earliest falling clock edge, after the
-# time from the latest falling edge to the lane's earliest next switch.
+# time from the latest falling edge to the lane's earliest next switch. Both add back the
+# difference of late and early arrival at the pin that the lane's clock and the forwarded clock
+# share (clock reconvergence pessimism, the smaller of rise and fall), since one edge cannot be early
+# and late at once on the shared part, as the timer does in its own checks.
 row ""
 row "%-10s %-9s %-13s %9s %9s %10s %10s %10s %10s %11s %9s %8s" section group lane rise_late fall_late \
   rise_early fall_early clock_rise clock_fall clock_fall_e before_ps after_ps
@@ -150,11 +215,26 @@ foreach group $::env(FORWARD_GROUPS) {
   lassign [split $group :] clock_port pattern
   lassign [arrivals $clock_port late] clock_rise clock_fall
   set clock_fall_early [lindex [arrivals $clock_port early] 1]
+  set common_pins [lsort -unique [lmap port [port_names $pattern] {get_full_name [common_clock_pin $clock_port $port]}]]
+  if { [llength $common_pins] != 1 } {
+    utl::error FLW 95 "the lanes of $clock_port share the clock with it up to different pins: $common_pins"
+  }
+  set common [get_pins [lindex $common_pins 0]]
+  set pessimism {}
+  foreach edge {rise fall} {
+    lappend pessimism [expr {[get_property $common arrival_max_$edge] - [get_property $common arrival_min_$edge]}]
+  }
+  set credit [tcl::mathfunc::min {*}$pessimism]
+  if { $credit < 0 } {
+    utl::error FLW 96 "late arrival before early at [get_full_name $common]"
+  }
+  row "%-10s %-9s shared clock up to %s, pessimism %.1f ps rise, %.1f ps fall, %.1f ps added back" tx_crpr $clock_port \
+    [get_full_name $common] {*}$pessimism $credit
   foreach port [port_names $pattern] {
     lassign [arrivals $port late] rise_late fall_late
     lassign [arrivals $port early] rise_early fall_early
-    set before [expr {$clock_fall_early - max($rise_late, $fall_late)}]
-    set after [expr {$period + min($rise_early, $fall_early) - $clock_fall}]
+    set before [expr {$clock_fall_early - max($rise_late, $fall_late) + $credit}]
+    set after [expr {$period + min($rise_early, $fall_early) - $clock_fall + $credit}]
     row "%-10s %-9s %-13s %9.1f %9.1f %10.1f %10.1f %10.1f %10.1f %11.1f %9.1f %8.1f" tx_model $clock_port $port \
       $rise_late $fall_late $rise_early $fall_early $clock_rise $clock_fall $clock_fall_early $before $after
   }
