@@ -95,13 +95,16 @@ route: global_route
 	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/route.tcl
 
 # The ECO repairs what the routed database still misses and writes the final database
-# A shift pass repairs hold in scan shift, then a functional pass repairs slew, setup and hold, each on
+# A shift pass repairs hold in scan shift, a functional pass repairs slew, setup and hold, and a hold
+# pass repairs the functional hold misses that the functional pass's own changes left, each on
 # parasitics extracted from the database before it, and both modes are reported on the result.
 ECO_STEPS = \
   EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_3_fill.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=6_3_fill ECO_OUTPUT=6_4_shift $(OPENROAD) $(SCRIPTS)/eco.tcl && \
   EXTRACT_ODB=6_4_shift.odb EXTRACT_SPEF=6_4_shift.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_5_func $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  EXTRACT_ODB=6_5_func.odb EXTRACT_SPEF=6_5_func.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_5_func ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco.tcl && \
   EXTRACT_ODB=6_final.odb EXTRACT_SPEF=6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl

@@ -1,6 +1,8 @@
 # Timing ECO on the routed database, in one mode
-# The shift pass runs first and the functional pass last, so that functional setup and hold are
-# repaired and reported on what shift repair left.
+# The shift pass runs first and the functional passes last, so that functional setup and hold are
+# repaired and reported on what shift repair left. A net that repair splits keeps the parasitics
+# read for it before, so the functional pass can leave hold misses that only the next extraction
+# shows. The hold pass repairs them on that extraction, and setup stays protected.
 source [file dirname [info script]]/corners.tcl
 
 set mode $::env(ECO_MODE)
@@ -8,7 +10,7 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set ::clock_tree_built 1
 load_stage $input.odb
-if { $mode == "func" } {
+if { $mode in {func hold} } {
   leave_out_lanes
 }
 set block [ord::get_db_block]
@@ -42,7 +44,7 @@ proc rename_clashing_nets {} {
 # Leave the database as it is when nothing fails
 set failing [expr {$mode == "func" ? $electrical : 0}]
 foreach corner $::corners {
-  foreach side {-max -min} {
+  foreach side [expr {$mode == "hold" ? {-min} : {-max -min}}] {
     if { [sta::worst_slack -corner $corner $side] < 0 } {
       incr failing
     }
@@ -80,6 +82,8 @@ if { $mode == "func" } {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+} elseif { $mode == "hold" } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
 } else {
   repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5
 }
