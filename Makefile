@@ -162,7 +162,8 @@ include flow/ci.mk
 include flow/handoff.mk
 
 # Rebuild the level to GDS, then run the sign-off and the project's own checks
-# Every step runs even after a failure, and the summary counts them.
+# Every step runs even after a failure, and the summary counts them. A step that leaves no result
+# behind counts as failed.
 SIGNOFF_LOG_DIR = $(BUILD_DIR)/signoff-make
 # A release run adds --record, which renews runs/signoff.csv
 SIGNOFF_RUN_ARGS ?=
@@ -200,28 +201,39 @@ scan-shift:
 scan-shift-test:
 	bash tests/scan_shift/negative.sh $(RESULTS_DIR)/4_place.odb
 
+# The sign-off run and the own checks of the final database run side by side once the flow is done
+SIGNOFF_STEPS = flow signoff-run clock-report tx-skew-report design-report four-state scan-shift lane-report integration-check
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
-	passed=0; failed=0; \
+	rm -f $(SIGNOFF_LOG_DIR)/*.log $(SIGNOFF_LOG_DIR)/*.result; \
 	step() { \
 	  name=$$1; shift; \
-	  echo "signoff: $$name"; \
-	  if "$$@" 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$name.log; then \
-	    echo "signoff: $$name passed"; passed=$$((passed + 1)); \
-	  else \
-	    echo "signoff: $$name FAILED, log in $(SIGNOFF_LOG_DIR)/$$name.log"; failed=$$((failed + 1)); \
-	  fi; \
+	  echo "signoff: $$name started"; \
+	  start=$$SECONDS; \
+	  if "$$@" > $(SIGNOFF_LOG_DIR)/$$name.log 2>&1; then result=passed; else result=FAILED; fi; \
+	  echo "$$result $$((SECONDS - start))" > $(SIGNOFF_LOG_DIR)/$$name.result; \
+	  echo "signoff: $$name $$result in $$((SECONDS - start)) s, log in $(SIGNOFF_LOG_DIR)/$$name.log"; \
 	}; \
-	set -o pipefail; \
 	step flow $(MAKE) --no-print-directory gds views; \
-	step signoff-run signoff run signoff/bwf.toml $(SIGNOFF_RUN_ARGS); \
-	step clock-report $(MAKE) --no-print-directory clock-report; \
-	step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \
-	step design-report $(MAKE) --no-print-directory design-report; \
-	step four-state $(MAKE) --no-print-directory four-state; \
-	step scan-shift $(MAKE) --no-print-directory scan-shift; \
-	step lane-report $(MAKE) --no-print-directory lane-report; \
-	step integration-check $(MAKE) --no-print-directory integration-check; \
+	step signoff-run signoff run signoff/bwf.toml $(SIGNOFF_RUN_ARGS) & \
+	{ \
+	  step clock-report $(MAKE) --no-print-directory clock-report; \
+	  step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \
+	  step design-report $(MAKE) --no-print-directory design-report; \
+	  step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	  step lane-report $(MAKE) --no-print-directory lane-report; \
+	  step integration-check $(MAKE) --no-print-directory integration-check; \
+	} & \
+	step four-state $(MAKE) --no-print-directory four-state & \
+	wait; \
+	passed=0; failed=0; \
+	for name in $(SIGNOFF_STEPS); do \
+	  result=FAILED; seconds=-; \
+	  [ -f $(SIGNOFF_LOG_DIR)/$$name.result ] && read result seconds < $(SIGNOFF_LOG_DIR)/$$name.result; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "signoff: $$name $$result ($$seconds s)"; \
+	done; \
+	tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-run.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
