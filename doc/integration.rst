@@ -143,14 +143,62 @@ shape of the block lies in them. The supply pins are the M9 straps (vertical),
 the M8 straps (horizontal), 1.5 um wide in pairs on a 5.0 um pitch, 26 of
 them. Connect the top grid to them from above.
 
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD`` with ``VSS``. Its grid runs from the M1
+and M2 rails through straps on M5, M6 and M7 to the M8 and M9 straps, which
+are the supply pins. The memories' M4 pins join the grid through M5 straps
+over each memory. Connect every M9 strap, since the block's own analysis feeds
+each rail only there.
+
+The requirement allows a static drop of 3% per rail in all. The block's
+drop was analysed with a feed point on its M9 straps for each bump of a
+rail, VDD and VSS each on a pitch of about 50 um, and with each memory
+counted at 3 mW. On signoff-04's database the worst rail drops 2.32%
+(16.2 mV), so the top's grid and bumps may add at most 0.68% before the
+sum reaches 3%. A coarser bump pitch than 50 um raises the block's own share.
+
 Timing at the top
 -----------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``core_clk``
+     - 941 ps
+     - the block's main clock, from the top
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - 941 ps
+     - ``core_clk`` forwarded to the DAC pins, one a TX group, generated
+       inside the block
+   * - ``rx_clk``
+     - 941 ps
+     - from the ADC loopback, same reference as ``core_clk`` with an unknown
+       phase, and asynchronous to it
+   * - ``apb_clk``
+     - 10 ns
+     - asynchronous to the other clocks
+
+Every crossing between ``core_clk``, ``rx_clk`` and ``apb_clk`` is inside
+the block, through synchronizers and the RX FIFO, so declare the three clocks
+asynchronous to one another at the top. Scan shift uses the same clock ports
+with ``test_mode`` and ``scan_en`` high and is timed by the block's
+shift-mode constraints only.
+
 
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The figures below were read from the views of the
-final database as it stands, so take the current ones from the models.
+by the top's timing. The clock insertion below is signoff-04's. The arc
+tables were read from signoff-02's views, so take the current figures from
+the models.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -167,14 +215,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 263 to 329
-     - 180 to 236
+     - 273 to 320
+     - 182 to 219
    * - ``rx_clk``
-     - 69 to 79
-     - 47 to 53
+     - 85 to 88
+     - 54 to 57
    * - ``apb_clk``
-     - 61 to 79
-     - 42 to 59
+     - 80 to 86
+     - 49 to 55
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,6 +316,17 @@ them are in the constraint files. The resets are asynchronous in assertion.
 Their arcs come from the one-period bound on the reset inputs, and the top
 must not time them as synchronous data.
 
+Resets
+~~~~~~
+
+``core_rst_n``, ``rx_rst_n`` and ``apb_rst_n`` are asserted asynchronously
+and released through synchronizers inside the block, so the top need not
+time their release. Hold ``core_rst_n`` and ``apb_rst_n`` low for at least
+40 ns and ``rx_rst_n`` for at least 20 ns, with every clock running. At
+power-up, assert all three together and release them in any order. Once the
+block runs, each reset may be applied alone. The reasons for each minimum are
+given in *Kalymnos-BWF ports and registers*, section Resets.
+
 Black boxes and the integration check
 -------------------------------------
 
@@ -305,13 +364,15 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-02's database the model agrees with the block within 1 ps on every
-lane, and the abstract matches the GDS and the pin order. At SS the forwarded
-clocks are high for about 508 ps, so the DAC samples 38 ps late in the word,
-and every TX lane misses the DAC's hold window by 7 to 10 ps on the model and
-by 21 to 24 ps from the block's earliest arrivals. At FF every lane meets the
-window with at least 13 ps. This is open: the forwarded clock's rise and fall
-must be balanced in the block, or the DAC must accept a narrower hold side.
+On signoff-04's views the abstract matches the GDS and the pin order, and
+at FF every TX lane meets the DAC's window with at least 13.2 ps. At SS the
+forwarded clocks are high for about 509 ps, so the DAC samples 38 ps late in
+the word, and every TX lane misses the DAC's hold side, worst by 24.7 ps.
+This is open. The forwarded clock's chain now holds inverting stages that
+bring the falling edge 15.8 ps earlier at SS and 5.4 ps at FF at an equal
+rising edge (by the Liberty of both corners), and the lane table adds back
+the pessimism of the clock path that a lane and its clock share (8 ps at
+SS). Neither has yet been measured on a routed database.
 
 What the model does not cover
 -----------------------------

@@ -109,3 +109,13 @@ stage builds the forwarded-clock chains.
      - 169 after the first ECO route, 0 after routing the nets in them again
      - 8,370 um² with taps, before 913 ECO cells
      - signoff-03.rst
+   * - signoff-04
+     - clean make signoff of 2609fd4 (frozen RTL), 8 threads
+     - GDS, views, whole sign-off run and own checks
+     - +1.6 (sign-off, TX lanes); +5.2 own report
+     - 0
+     - −17.7 FF on 2 memory inputs, func and shift; rest met
+     - 0
+     - 0
+     - 8,269 um² of cells
+     - signoff-04.rst

@@ -10,77 +10,73 @@ phase correction, which is folded into the beam weights. The block is one flat
 level in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 20 SRAM
 macros.
 
-![Routed layout, metal layers M2 to M9, signoff-03](runs/route.png)
+![Routed layout, metal layers M2 to M9, signoff-04](runs/route.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
-floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), and the
-review findings with their tests are in
-[doc/design_review.rst](doc/design_review.rst). Run records are in
-[runs/](runs/).
+floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), the review
+findings with their tests are in [doc/design_review.rst](doc/design_review.rst),
+and what the top needs to close around the block is in
+[doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run, signoff-03,
-ran on signoff-02's routed database after the new ECO (shift pass, then a
-functional pass with slew, setup and hold repair, routed clean). Setup and
-hold are met in func at SS, TT and FF, every slew and capacitance limit is
-met, and 27 checks pass, including gate simulation, IR drop, clock slew, DRC
-and LVS. Open is shift hold, −2.0 ps at FF on 2 scan inputs behind a clock
-gate, which the flow's shift passes did not see until abb0bb2; the
-integration check also fails at SS on the DAC's hold side (both in
-`signoff/pending`). signoff-03 was not a clean `make signoff`: its ECO ran
-by hand on signoff-02's routed database, and no clean run of the present
-flow has been made yet.
+The design is **not signed off**, and release 1.0 has not been made.
+signoff-04, a clean `make signoff` of 2609fd4, gave SIGNOFF OPEN: 27 checks
+pass, including gate simulation, equivalence, DRC, LVS, IR drop, clocks and
+every slew and capacitance limit, and `slack` is open on 2 hold endpoints at
+FF (−17.7 ps, into `cal.pilot0.macro`, in func and in shift alike). Every
+other setup and hold check is met at SS, TT and FF, and the scan-shift misses
+of signoff-03 are gone. Of the own checks, 8 pass and the integration check
+fails at SS on the DAC's hold side (worst −24.7 ps), because the forwarded
+clocks are high 509 of 941 ps at the pins. Both misses stand in
+`signoff/pending`.
+
+main holds four flow changes made after signoff-04 that no whole run has
+measured yet: memories clocked up to two tree levels above their nearest leaf
+(bf09612), a forwarded clock chain that balances the duty cycle (80cded3),
+the shared clock's pessimism added back in the lane table (8168f54), and a
+hold pass at the end of the ECO (4e78af7). A run of 7c63ca3 reached the ECO;
+its clock stage inserted 3,926 hold buffers against signoff-04's 5,251, and
+its shift stage 2,826 against 2,707.
 
 The RTL is **frozen** at commit 615a05e (see the plan, section RTL freeze).
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
-figures. Later RTL changes need a reason from a report, a review or a failing
-test.
+figures.
 
-Each figure below names its run, described in [runs/](runs/). signoff-02 ran
-from a clean checkout of c5199ab and recorded its figures in runs/signoff.csv.
-signoff-03 ran on the same routed database with the ECO of 2df0157.
+Each figure below names its run, described in [runs/](runs/). signoff-04
+recorded its figures in runs/signoff.csv.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-02, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-02, workload | met |
-| bench runs | all pass | 8 of 8 on RTL; gate level 8 tests from 3 random starts and all ones, both netlists | signoff-03 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-03 | met |
-| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-03 | met |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-04, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-04, workload | met |
+| bench runs | all pass | 13 of 13 bench items; gate simulation 16 of 16 on both netlists | signoff-04 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, 80% in control | signoff-04 | met |
+| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-04 | met |
 | three-column build | latency at most 11 | 11 | `tests/columns3/run.sh`, before the freeze | met |
-| cells | about 50,000 | 54,172 synthesized, 61,286 routed without fill and taps | signoff-02, `design-report` | met |
-| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-03; `floorplan-check` on signoff-02's placement | met |
-| setup at SS, TT, FF | WNS ≥ 0 | func +7.5 ps at SS (own report), met in sign-off at every corner and in shift | signoff-03 | met |
-| hold | WNS ≥ 0 | func met at every corner (+7.8 ps at FF, own report); shift −0.8 SS, −0.9 TT, −2.0 ps FF on 2 endpoints | signoff-03 | open |
-| TX lanes at the pins | ±40 ps of their clock | worst setup +2.0, hold +3.8 ps at SS | signoff-02, `tx-skew-report` | met |
-| TX lane to lane skew | 50 ps | 5.2 ps SS, 3.0 ps FF | signoff-02, `tx-skew-report` | met |
-| RX capture margin | positive | 113.8 ps SS, 136.4 ps FF | signoff-02, `tx-skew-report` | met |
-| core_clk insertion, skew | 350 ps, 80 ps | 321.8, 48.0 ps SS; 219.4, 37.9 ps FF | signoff-02, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 88.2, 3.2 ps SS | signoff-02, `clock-report` | met |
-| clock pin slew at TT | 60 ps | 50.1 ps | signoff-03 | met |
-| slew, capacitance | Liberty and SDC limits | no miss in either mode; ports all buffered | signoff-03 | met |
-| routing, DRC, LVS | clean | 0 router violations after the ECO, no new DRC class, LVS clean | signoff-03 | met |
-| static IR drop | 3% per rail | 2.33% worst rail | signoff-03 | met |
-| power | reported | 134.6 mW at TT on the workload (134.6 in signoff-02) | signoff-03 | - |
-| SLVT share | at most 28% | 1.6% | signoff-02, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.5% of the core width | signoff-02, `design-report` | met |
-| scan shift | every chain | 16 chains, 6,429 flops | signoff-02, `scan-shift` | met |
-| four-state after reset | no unknown control output | at the specified minima, the synthesized and final netlists pass with the resets falling at three `apb_clk` phases, the RTL at one | signoff-03 database, `four-state` | met |
-
-The TX lanes, clock and RX figures above are signoff-02's. The per-lane
-report and the integration check (`make lane-report integration-check`) ran
-on signoff-02's views: the model agrees with the block within 1 ps on every
-lane and the abstract matches the GDS and the pin order, but at SS every TX
-lane misses the DAC's hold side by 7 to 10 ps, because the forwarded clocks
-are high for 508 of 941 ps at the pins. No document gives the DAC's window,
-so its view asks for the whole word the ±40 ps budget leaves; see the
-integration notes.
+| cells | about 50,000 | 54,172 synthesized, 62,346 placed at the end | signoff-04 | met |
+| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-04 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | func +1.6, +5.8, +7.3 ps (TX lanes against their clock); shift +802 ps at SS | signoff-04 | met |
+| hold at SS, TT, FF | WNS ≥ 0 | func +3.8, +4.0, −17.7 ps; shift +21.7, +4.0, −17.7 ps; 2 endpoints miss at FF | signoff-04 | open |
+| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.6 ps at SS, 7.3 ps at FF | signoff-04, `tx-skew-report`, `lane-report` | met |
+| TX lane to lane skew | 50 ps | 5.2 ps SS, 3.0 ps FF | signoff-04, `lane-report` | met |
+| RX capture margin | positive | 113.8 ps SS, 136.4 ps FF | signoff-04, `lane-report` | met |
+| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 13.2 ps; SS −24.7 ps | signoff-04, `integration-check` | open |
+| core_clk insertion, skew | 350 ps, 80 ps | 319.6, 46.4 ps SS; 218.7, 36.9 ps FF | signoff-04, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 88.0, 3.3 ps SS | signoff-04, `clock-report` | met |
+| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-04 | met |
+| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-04 | met |
+| static IR drop | 3% per rail | 2.32% worst rail (16.2 mV) | signoff-04 | met |
+| power | reported | 134.6 mW at TT on the workload, 119.8 mW of it in the memories | signoff-04 | - |
+| SLVT share | at most 28% | 1.58% | signoff-04, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-04, `design-report` | met |
+| scan shift | every chain | all chains shift | signoff-04, `scan-shift` | met |
+| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-04, `four-state` | met |
 
 The block is one flat level, so flat timing across a hierarchy does not
-apply. The memories have typical-only timing views, so their paths and the IR
-drop are estimates.
+apply. The memories have typical-only timing views, so their paths, their
+power and the IR drop are estimates.
 
 ## Use
 
@@ -106,11 +102,12 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 
 `make ci` runs the function checks beside the flow through global placement,
 at 11 and 4 cores. On a clean clone of 5a8a312 with an empty HOME it passed
-all 5 steps in 17 minutes 33 seconds on the 15 cores of an idle machine (22
-minutes 23 seconds on 7 loaded cores for 93a3d78); the mutants check, most of
-it one compile on one core, sets the time. The flow to GDS took 98
-minutes at 8 threads (detailed routing 40, the ECO 33) and the whole sign-off
-run 73 minutes, in signoff-02.
+all 5 steps in 17 minutes 33 seconds on the 15 cores of an idle machine; the
+mutants check, most of it one compile on one core, sets the time. On a clean clone of 7c63ca3 with an empty HOME, run at the lowest priority beside another flow's ECO and own checks, it passed all 5 steps in 22 minutes 27 seconds.
+In signoff-04 the flow to GDS took 2 h 30 min at 8 threads (detailed
+routing 46 min, the ECO 74 min) and the sign-off run 72 minutes, beside two
+other flows on the same machine. `make signoff` now runs the sign-off run and
+the own checks side by side once the flow is done.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count, so a run repeats exactly. `build/` may be a
