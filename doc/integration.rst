@@ -372,7 +372,10 @@ This is open. The forwarded clock's chain now holds inverting stages that
 bring the falling edge 15.8 ps earlier at SS and 5.4 ps at FF at an equal
 rising edge (by the Liberty of both corners), and the lane table adds back
 the pessimism of the clock path that a lane and its clock share (8 ps at
-SS). Neither has yet been measured on a routed database.
+SS). On signoff-04's database that table leaves the worst lane −10.7 ps on
+the model and −16.5 ps from the block's earliest arrivals at SS, with more
+than 80 ps on the setup side. The new chain has not yet been measured on a
+routed database.
 
 What the model does not cover
 -----------------------------

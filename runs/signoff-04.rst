@@ -136,7 +136,12 @@ The make summary was 8 passed, 1 failed (integration-check). The per-lane
 tables of this run are ``runs/signoff-04-lanes-ss.txt`` and
 ``runs/signoff-04-lanes-ff.txt``, written by ``flow/checks/lane_report.tcl``.
 The SS table's DAC figures come from the script of 2609fd4, before the
-shared clock's pessimism was added back (8168f54).
+shared clock's pessimism was added back (8168f54). Run again with the lane
+report of 8168f54 on this database and its views, the integration check
+still fails at SS: the shared path's late and early arrivals differ by 8.2
+to 8.8 ps at SS and 5.0 to 6.1 ps at FF, and the worst lane is −16.5 ps from
+the block's arrivals and −10.7 ps on the model (``tx0_frame``), with 84 ps or
+more on the setup side. At FF the worst lane has 18.3 ps.
 
 What was not run
 ----------------
