@@ -97,8 +97,50 @@ Hold buffers
      - 261 cells in the shift pass, 90 in the functional pass
 
 The shift stage adds about 970 more than before because it now sees the
-gated scan flops. The memories' 119.8 mW, not the buffers, set the power
-against the plan's 100 mW.
+gated scan flops. ``make hold-buffers`` on the final database traced all
+8,366 (the ECO's database holds 351, of which its logs count 90 as hold
+buffers and the rest are the shift pass's) and classed them by the sink that
+needs each most, in func at FF:
+
+.. list-table:: Hold buffers by path class, func at FF
+   :header-rows: 1
+
+   * - class
+     - clock tree
+     - shift
+     - global route
+     - ECO
+     - total
+   * - memory inputs
+     - 4,548
+     - 356
+     - 48
+     - 72
+     - 5,024
+   * - scan
+     - 693
+     - 560
+     - 6
+     - 186
+     - 1,445
+   * - register, one clock
+     - 2
+     - 1,143
+     - 0
+     - 14
+     - 1,159
+   * - outputs, inputs, unchecked in func
+     - 8
+     - 648
+     - 3
+     - 79
+     - 738
+
+They draw 7.8 mW of 347.7 mW at FF with the script's default activity
+(2.25%). The memories' 119.8 mW of the 134.6 mW on the workload, not the
+buffers, set the power against the plan's 100 mW. The memories' clocks
+arrive 33 to 36 ps after the registers' mean at their latest (clock report),
+which is the cause that bf09612 takes on.
 
 Worst paths
 -----------
