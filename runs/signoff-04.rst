@@ -174,7 +174,8 @@ Own checks
      - FF passes (worst lane 13.2 ps); SS fails on every TX lane, worst
        −24.7 ps, because the forwarded clocks are high 509 of 941 ps
 
-The make summary was 8 passed, 1 failed (integration-check). The per-lane
+The make summary was 8 of 9 steps passed (flow, sign-off run and six own
+checks), 1 failed (integration-check). The per-lane
 tables of this run are ``runs/signoff-04-lanes-ss.txt`` and
 ``runs/signoff-04-lanes-ff.txt``, written by ``flow/checks/lane_report.tcl``.
 The SS table's DAC figures come from the script of 2609fd4, before the

@@ -7,7 +7,7 @@ sends eight subcarriers at 265.6 Msps to the DAC over two forwarded-clock lane
 groups. During the TDD guard period it sends a stored chirp pilot on one
 subcarrier, correlates the ADC loopback, and moves that subcarrier's gain and
 phase correction, which is folded into the beam weights. The block is one flat
-level in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 20 SRAM
+level in ASAP7 at 1.0625 GHz (941 ps), with about 62,000 cells and 20 SRAM
 macros.
 
 ![Routed layout, metal layers M2 to M9, signoff-04](runs/route.png)
@@ -26,9 +26,10 @@ pass, including gate simulation, equivalence, DRC, LVS, IR drop, clocks and
 every slew and capacitance limit, and `slack` is open on 2 hold endpoints at
 FF (−17.7 ps, into `cal.pilot0.macro`, in func and in shift alike). Every
 other setup and hold check is met at SS, TT and FF, and the scan-shift misses
-of signoff-03 are gone. Of the own checks, 8 pass and the integration check
-fails at SS on the DAC's hold side (worst −24.7 ps), because the forwarded
-clocks are high 509 of 941 ps at the pins. Both misses stand in
+of signoff-03 are gone. Of the seven own checks, six pass and the
+integration check fails at SS on the DAC's hold side (worst −24.7 ps, and
+−16.5 ps with the lane table of 8168f54), because the forwarded clocks are
+high 509 of 941 ps at the pins. Both misses stand in
 `signoff/pending`.
 
 main holds four flow changes made after signoff-04 that no whole run has
