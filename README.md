@@ -38,7 +38,11 @@ measured yet: memories clocked up to two tree levels above their nearest leaf
 the shared clock's pessimism added back in the lane table (8168f54), and a
 hold pass at the end of the ECO (4e78af7). A run of 7c63ca3 reached the ECO;
 its clock stage inserted 3,926 hold buffers against signoff-04's 5,251, and
-its shift stage 2,826 against 2,707.
+its shift stage 2,826 against 2,707. Its ECO's shift pass was still routing
+at the fourth attempt, each earlier one stopped by DRT-1231 on a different
+pin (a new cell beside a routed flop), when the run was stopped. Each attempt
+routes the whole block again for about 15 minutes, so the ECO route is the
+next thing to make faster.
 
 The RTL is **frozen** at commit 615a05e (see the plan, section RTL freeze).
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
