@@ -81,7 +81,7 @@ foreach inst $gates {
       foreach pin {CLK ENA SE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block "[$inst getName]_copy$index"]
+      set net [odb::dbNet_create $block "[$inst getName]_copy${index}_net"]
       $net setSigType CLOCK
       [$gate findITerm GCLK] connect $net
       foreach load $group {
@@ -188,7 +188,7 @@ foreach group $::env(FORWARD_GROUPS) {
     if { [llength $scan_loads] > 0 } {
       set name "[string map {[ _ ] _} [$bterm getName]]_scan_buffer"
       set scan_buffer [odb::dbInst_create $block $scan_buffer_master $name]
-      set scan_net [odb::dbNet_create $block $name]
+      set scan_net [odb::dbNet_create $block "${name}_net"]
       [$scan_buffer findITerm A] connect $lane_net
       [$scan_buffer findITerm Y] connect $scan_net
       foreach iterm $scan_loads {

@@ -73,10 +73,37 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed parasitics, with global routing kept incremental
-# Slew is repaired with a margin because a net that repair touches is timed on its global route
+# Slew is repaired with a margin because a net that repair touches is timed on its placement estimate
 # until it is routed again. Setup is repaired again after hold repair.
 remove_fillers
 global_route -start_incremental
+
+# Time each net that repair changes on a placement estimate, and every other net on the SPEF
+# With only the SPEF read, the timer has no estimate to put in place of a net that repair splits or
+# rebuffers (EST-0027), so such a net kept its old routed load: in signoff-04 a register output kept
+# 24.2 fF for a 3.2 fF net and hid a hold miss of -17.7 ps at FF. Estimating every net from the
+# placement and reading the SPEF over it keeps the routed parasitics of untouched nets, and repair then
+# estimates again each net that it changes. A global-routing estimate is no use here: the incremental
+# global route holds no route for a detail-routed net and gave such nets no wire at all.
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::corners {
+    lappend slacks [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]
+  }
+  return $slacks
+}
+set spef_slacks [worst_slacks]
+estimate_parasitics -placement
+foreach corner $::corners {
+  read_spef -corner $corner $results/$input.spef
+}
+foreach spef_slack $spef_slacks again [worst_slacks] {
+  if { abs($spef_slack - $again) > 0.05 } {
+    utl::error FLW 28 "ECO: the SPEF read over the estimate gives $again ps where it gave $spef_slack ps alone"
+  }
+}
+puts "ECO: the SPEF read over the placement estimate gives the same worst slacks"
+
 if { $mode == "func" } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000

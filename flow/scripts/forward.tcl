@@ -137,7 +137,9 @@ proc hang_on_nearest_leaf {iterm leaves {tree_buffers {}} {levels 0} {radius 0}}
   $copy setLocation $tap_x $tap_y
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$tap findITerm A] getNet]
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver makes SPEF node names such as NAME:18 ambiguous, and the reader then
+  # drops them (STA-1652): nets get names of their own
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$copy findITerm Y] connect $net
   $iterm connect $net
@@ -193,7 +195,7 @@ proc build_forward_chain {port forward_inst masters} {
     if { $master == "NULL" } {
       utl::error FLW 33 "no cell $master_name for the forwarded clock chain"
     }
-    set net [odb::dbNet_create $block "${port}_chain$index"]
+    set net [odb::dbNet_create $block "${port}_chain${index}_net"]
     $output disconnect
     $output connect $net
     set inst [odb::dbInst_create $block $master "${port}_chain$index"]
