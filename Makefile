@@ -152,6 +152,12 @@ tx-skew-report:
 skew-report-test:
 	SDC_FILE=$(SDC_FUNC) bash flow/checks/tests/skew_reports.sh $(REPORT_ODB)
 
+# Study: time 2,400 forward clock chains on the report database and rank them
+STUDY_DIR = $(BUILD_DIR)/studies/forward_chains
+study-forward-chains:
+	OPENROAD="$(OPENROAD) -threads 3" bash flow/studies/forward_chain_search.sh $(abspath $(REPORT_ODB)) $(STUDY_DIR)
+	python3 flow/studies/forward_chain_rank.py $(STUDY_DIR) 15
+
 # Continuous integration stops after global placement
 flow-ci: global_place
 

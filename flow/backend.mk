@@ -39,15 +39,16 @@ MAX_CLOCK_ROUTING_LAYER = M7
 # inverter, so the clock reaches the pin about 11 ps after the lanes at both corners. Its output
 # buffer is one size below the lanes' to move the clock about 4 ps later at SS, where the window
 # left by uncertainty and derates is narrowest.
-# The chain also balances the clock's duty cycle. The tree's buffers fall more slowly than they
-# rise, so that with a chain of three BUFx2 the clock was high 510 ps of 941 at the pin at SS and
-# 481 ps at FF (signoff-03), and the DAC, which samples on the falling edge, lost that much of its
-# hold side. Four inverting stages, one a NAND2 with its inputs tied, rise in the time of the three
-# buffers (0.4 ps earlier at SS, 1.8 ps at FF) and fall 15.8 ps earlier at SS and 5.4 ps at FF,
-# by the Liberty of both corners with 3 fF on each stage and 12 fF at the port.
+# The chain is three buffers, whose early and late delays stay close. A chain of four inverting
+# stages with a NAND2 (tied inputs) shortened the clock's high time at the pins at SS from 509 to
+# 494 ps, but the spread between its late and early delay at SS grew from the buffers' 14.8 ps to
+# 24.2 ps, and the TX window at SS went from +1.6 to -7.4 ps on the routed database of the run of 7c63ca3. Of 2,400 chains
+# of one inverter, one NAND2 or NOR2 with tied inputs, two more inverters and an output buffer, timed on
+# that database at SS and FF, none met the window at SS (best -1.4 ps), so the duty cycle is left as
+# the tree makes it (see the integration notes).
 FORWARD_BUFFER = tx.forward*.buffer_cell
 FORWARD_GROUPS = tx_fclk0:tx0_* tx_fclk1:tx1_*
-FORWARD_CHAIN = INVx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L INVx6_ASAP7_75t_L INVx3_ASAP7_75t_L
+FORWARD_CHAIN = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
 LANE_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 LANE_INVERTER = INVx2_ASAP7_75t_SL
 FORWARD_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_SL
