@@ -127,14 +127,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep a site free on each side of a new cell
-# A new cell that abutted a routed flop left its scan enable pin with no access point (DRT-1231).
+# Keep two sites free on each side of a new cell
+# With one site, a full route of the run of e5917a1 kept 95 violations, nearly all shorts on M2 at the
+# pins of new hold buffers and their neighbours.
 set changed_names {}
 foreach inst $changed {
   lappend changed_names [$inst getName]
 }
 if { [llength $changed_names] > 0 } {
-  set_placement_padding -instances [get_cells $changed_names] -left 1 -right 1
+  set_placement_padding -instances [get_cells $changed_names] -left 2 -right 2
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -162,11 +163,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "ECO: [dict size $rerouted] nets to route again"
+puts "ECO: [dict size $rerouted] nets on changed or moved cells to route again"
+
+# Drop the wires of the nets on the cells beside a changed one too
+# The router stopped with DRT-1231 on a routed pin of an untouched flop 0.8 to 2.0 um from a new hold
+# buffer, each time on another one (runs of 7c63ca3 and e5917a1). Routed again from their guides,
+# such nets take access points that fit their new neighbours.
+source [file dirname [info script]]/eco_route.tcl
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    lappend moved $inst
+  }
+}
+set neighbours [drop_neighbour_wires $moved $::env(ECO_NEIGHBOUR_UM) rerouted]
+puts "ECO: $neighbours cells lie within $::env(ECO_NEIGHBOUR_UM) um of them, [dict size $rerouted] nets to route again in all"
 global_route -end_incremental
 
 # Route until clean
-source [file dirname [info script]]/eco_route.tcl
 set attempt [route_eco $reports/eco_drc.rpt rerouted]
 puts "ECO: routed clean in $attempt attempts, [dict size $rerouted] nets routed again"
 

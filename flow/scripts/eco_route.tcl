@@ -32,57 +32,63 @@ proc drop_wires {net rerouted_name} {
   return 1
 }
 
-# Return the nets within depth cells of the TX ports, which carry the lanes and forwarded clocks
-proc tx_port_nets {depth} {
+# Drop the wires of every signal net on a cell within distance um of one of the given cells
+# Clock nets keep their wires, so that the tree stays as it was timed. Returns the number of such
+# cells that are not in the list themselves.
+proc drop_neighbour_wires {insts distance rerouted_name} {
+  upvar $rerouted_name rerouted
   set block [ord::get_db_block]
-  set kept [dict create]
-  set front {}
-  foreach group $::env(FORWARD_GROUPS) {
-    foreach pattern [split $group :] {
-      foreach bterm [$block getBTerms] {
-        if { [string match $pattern [$bterm getName]] && [$bterm getNet] != "NULL" } {
-          lappend front [$bterm getNet]
-        }
-      }
-    }
+  set reach [expr {round($distance * [$block getDefUnits])}]
+  set given [dict create]
+  foreach inst $insts {
+    dict set given [$inst getName] 1
   }
-  for {set level 0} {$level < $depth} {incr level} {
-    set next {}
-    foreach net $front {
-      if { [dict exists $kept [$net getName]] } {
-        continue
-      }
-      dict set kept [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          foreach input [[$iterm getInst] getITerms] {
-            if { [$input isInputSignal] && [$input getNet] != "NULL" } {
-              lappend next [$input getNet]
-            }
+  # Bin the cells by location so that each search looks only at nearby bins
+  set bin [expr {max($reach, 1) * 4}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] || [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set near [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] - $reach) / $bin - 1}]
+    set x1 [expr {([$box xMax] + $reach) / $bin}]
+    set y0 [expr {([$box yMin] - $reach) / $bin - 1}]
+    set y1 [expr {([$box yMax] + $reach) / $bin}]
+    for {set bx $x0} {$bx <= $x1} {incr bx} {
+      for {set by $y0} {$by <= $y1} {incr by} {
+        if { ![dict exists $bins "$bx,$by"] } {
+          continue
+        }
+        foreach other [dict get $bins "$bx,$by"] {
+          set name [$other getName]
+          if { [dict exists $given $name] || [dict exists $near $name] } {
+            continue
+          }
+          set c [$other getBBox]
+          set dx [expr {max(0, max([$c xMin] - [$box xMax], [$box xMin] - [$c xMax]))}]
+          set dy [expr {max(0, max([$c yMin] - [$box yMax], [$box yMin] - [$c yMax]))}]
+          if { $dx <= $reach && $dy <= $reach } {
+            dict set near $name $other
           }
         }
       }
     }
-    set front $next
   }
-  return $kept
-}
-
-# Drop the wires of every signal net but the clocks and the TX paths, keeping the guides
-# After a second DRT-1231 an incremental route has cost two whole-block passes, while a route of
-# every net from its guides has not stopped on it. The clock nets and the lanes keep their wires, so
-# that the clock tree and the TX window stay as they were timed.
-proc drop_all_wires {rerouted_name} {
-  upvar $rerouted_name rerouted
-  set kept [tx_port_nets 3]
-  set dropped 0
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $kept [$net getName]] } {
-      continue
+  dict for {name other} $near {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] != "CLOCK" && ![dict exists $rerouted [$net getName]] } {
+        drop_wires $net rerouted
+      }
     }
-    incr dropped [drop_wires $net rerouted]
   }
-  puts "ECO: the wires of $dropped nets are dropped, [dict size $kept] TX nets and the clock nets keep theirs"
+  return [dict size $near]
 }
 
 # Route, and route again after dropping the nets that stop or break it
@@ -94,7 +100,6 @@ proc route_eco {drc_report rerouted_name} {
   upvar $rerouted_name rerouted
   set block [ord::get_db_block]
   set attempts 6
-  set stops 0
   for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     puts "ECO: detailed route attempt $attempt"
     if { [catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} message] } {
@@ -102,14 +107,18 @@ proc route_eco {drc_report rerouted_name} {
       if { [llength $stranded] == 0 } {
         utl::error FLW 23 "ECO detailed route failed on attempt $attempt: $message"
       }
-      incr stops
       foreach {- pin} $stranded {
         set net [router_pin_net $block $pin]
         drop_wires $net rerouted
-        puts "ECO: $pin has no access point, the wires of [$net getName] are dropped"
-      }
-      if { $stops >= 2 } {
-        drop_all_wires rerouted
+        set owner [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if { $owner == "NULL" } {
+          set owner [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+        }
+        set beside 0
+        if { $owner != "NULL" } {
+          set beside [drop_neighbour_wires [list $owner] $::env(ECO_NEIGHBOUR_UM) rerouted]
+        }
+        puts "ECO: $pin has no access point, the wires of [$net getName] and of the nets on $beside cells beside it are dropped"
       }
       continue
     }

@@ -106,13 +106,12 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores. On a clean clone of 5a8a312 with an empty HOME it passed
-all 5 steps in 17 minutes 33 seconds on the 15 cores of an idle machine; the
-mutants check, most of it one compile on one core, sets the time. On a clean clone of 7c63ca3 with an empty HOME, run at the lowest priority beside another flow's ECO and own checks, it passed all 5 steps in 22 minutes 27 seconds.
-In signoff-04 the flow to GDS took 2 h 30 min at 8 threads (detailed
-routing 46 min, the ECO 74 min) and the sign-off run 72 minutes, beside two
-other flows on the same machine. `make signoff` now runs the sign-off run and
-the own checks side by side once the flow is done.
+at 11 and 4 cores. On a clean clone of e5917a1 with an empty HOME, run at the
+lowest priority beside a whole flow at 12 threads, it passed all 5 steps in
+19 minutes 24 seconds (bench, mutants and coverage 1,164 s, flow to global
+placement 487 s, early sign-off 137 s); the mutants check, most of it one
+compile on one core, sets the time. On an idle machine a clean clone of
+5a8a312 took 17 minutes 33 seconds.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count, so a run repeats exactly. `build/` may be a
