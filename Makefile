@@ -6,6 +6,9 @@ include flow/backend.mk
 # Final timing repair on the routed database
 # ECO_REPAIR=0 writes the routed database unchanged.
 ECO_REPAIR ?= 1
+# The ECO routes again the signal nets of every cell within this distance (um) of a changed one.
+# It is set here and not in flow/backend.mk, which every stage after placement hashes.
+ECO_NEIGHBOUR_UM = 2.0
 
 export DESIGN COLUMNS THREADS PLATFORM_DIR RESULTS_DIR
 export TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LVT_LIBS SLVT_LIBS SEQ_LIB

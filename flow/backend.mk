@@ -64,8 +64,6 @@ SHIFT_HOLD_MARGIN_PS = 10
 ECO_HOLD_MARGIN_PS = 10
 ECO_SHIFT_HOLD_MARGIN_PS = 10
 ECO_SLEW_MARGIN = 10
-# The ECO routes again the signal nets of every cell within this distance (um) of a changed one
-ECO_NEIGHBOUR_UM = 2.0
 
 # Routing and fill
 ROUTING_ADJUSTMENT = 0.25
