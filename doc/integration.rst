@@ -367,15 +367,21 @@ the views.
 On signoff-04's views the abstract matches the GDS and the pin order, and
 at FF every TX lane meets the DAC's window with at least 13.2 ps. At SS the
 forwarded clocks are high for about 509 ps, so the DAC samples 38 ps late in
-the word, and every TX lane misses the DAC's hold side, worst by 24.7 ps.
-This is open. The forwarded clock's chain now holds inverting stages that
-bring the falling edge 15.8 ps earlier at SS and 5.4 ps at FF at an equal
-rising edge (by the Liberty of both corners), and the lane table adds back
-the pessimism of the clock path that a lane and its clock share (8 ps at
-SS). On signoff-04's database that table leaves the worst lane −10.7 ps on
-the model and −16.5 ps from the block's earliest arrivals at SS, with more
-than 80 ps on the setup side. The new chain has not yet been measured on a
-routed database.
+the word, and every TX lane misses the DAC's hold side, worst by 24.7 ps
+(16.5 ps with the lane table that adds back the pessimism of the clock path
+that a lane and its clock share, and 10.7 ps on the model). This is open.
+
+A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
+inputs, INVx6, INVx3) shortened the high time at SS to 494.5 ps on a routed
+database, but it spread its early and late delays 9 ps wider than three
+buffers, and the block's own TX window then failed at SS by 7.4 ps. Of
+2,400 such chains timed on that database, none met the window at SS (see
+runs/forward-chain-search.txt), so the chain is three buffers, as in
+signoff-04. A top that needs the DAC's hold side at SS has these choices:
+a DAC whose hold requirement at the falling edge is at most 414 ps at SS
+(the view's 430.5 ps less the worst miss of 16.5 ps), a duty-cycle corrector on the forwarded clocks outside the block,
+or a DAC window defined with the clock's measured high time of 509 ps at
+SS and 481 ps at FF.
 
 What the model does not cover
 -----------------------------

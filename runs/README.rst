@@ -119,3 +119,23 @@ stage builds the forwarded-clock chains.
      - 0
      - 8,269 um² of cells
      - signoff-04.rst
+   * - run of 7c63ca3
+     - clean clone of 7c63ca3, 4 then 7 threads
+     - ECO shift pass, stopped after three DRT-1231 stops
+     - −8.9 SS on the TX window before the ECO (chain of 80cded3)
+     - not judged
+     - not judged
+     - 0
+     - not reached
+     - not judged
+     - eco-route-01.rst
+   * - run of e5917a1
+     - clean clone of e5917a1, 12 threads
+     - ECO shift pass, stopped with 95 violations after two DRT-1231 stops
+     - TX window +1.6 SS, +7.3 FF before the ECO
+     - not judged
+     - not judged
+     - 0
+     - not reached
+     - not judged
+     - eco-route-01.rst

@@ -32,17 +32,18 @@ integration check fails at SS on the DAC's hold side (worst −24.7 ps, and
 high 509 of 941 ps at the pins. Both misses stand in
 `signoff/pending`.
 
-main holds four flow changes made after signoff-04 that no whole run has
-measured yet: memories clocked up to two tree levels above their nearest leaf
-(bf09612), a forwarded clock chain that balances the duty cycle (80cded3),
-the shared clock's pessimism added back in the lane table (8168f54), and a
-hold pass at the end of the ECO (4e78af7). A run of 7c63ca3 reached the ECO;
-its clock stage inserted 3,926 hold buffers against signoff-04's 5,251, and
-its shift stage 2,826 against 2,707. Its ECO's shift pass was still routing
-at the fourth attempt, each earlier one stopped by DRT-1231 on a different
-pin (a new cell beside a routed flop), when the run was stopped. Each attempt
-routes the whole block again for about 15 minutes, so the ECO route is the
-next thing to make faster.
+Since signoff-04, main clocks each memory from a tree buffer up to two
+levels above its nearest leaf (bf09612), which cut the clock stage's hold
+buffers from 5,251 to 3,926, adds the shared clock's pessimism back in the
+lane table (8168f54), ends the ECO with a hold pass (4e78af7), times each
+net that the ECO changes on a placement estimate under the SPEF (42deb35),
+and gives the flow's own nets names apart from their drivers (42deb35). A
+forwarded clock chain of inverting stages (80cded3) broke the TX window at
+SS on a routed database and was taken back out after a study of 2,400
+chains (e5917a1). Two whole runs after signoff-04 stopped in the ECO's
+first route on DRT-1231; since 99dd97e the ECO routes again the nets beside
+every changed cell. These runs are described in
+[runs/eco-route-01.rst](runs/eco-route-01.rst).
 
 The RTL is **frozen** at commit 615a05e (see the plan, section RTL freeze).
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
