@@ -103,18 +103,18 @@ route: global_route
 # parasitics extracted from the database before it, and both modes are reported on the result.
 ECO_STEPS = \
   EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_3_fill.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=6_3_fill ECO_OUTPUT=6_4_shift $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=6_3_fill ECO_OUTPUT=6_4_shift OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_4_shift.odb EXTRACT_SPEF=6_4_shift.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_5_func $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_5_func OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_5_func.odb EXTRACT_SPEF=6_5_func.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_5_func ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_5_func ECO_OUTPUT=6_final OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_final.odb EXTRACT_SPEF=6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl
 
 eco: route
 	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef" \
-	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_check.tcl $(RESULTS_DIR)/6_3_fill.odb" \
+	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_pass.sh $(SCRIPTS)/eco_check.tcl $(RESULTS_DIR)/6_3_fill.odb" \
 	  "ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \
 	  -- bash -c "$(ECO_STEPS)"
 

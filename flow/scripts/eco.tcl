@@ -24,22 +24,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/${output}_be
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO: $mode mode, $electrical slew and capacitance misses before repair"
 
-# Rename each net that shares its name with an instance or with a port it does not reach
-# The clock stage names a clock gate's copy and its output net alike, and synthesis named the constant
-# that the RTL drives onto the scan outputs after scan_out[0]. A Verilog netlist joins such names, so
-# the netlists written for sign-off would not read, or would short a scan output to its old tie.
-proc rename_clashing_nets {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set bterm [$block findBTerm [$net getName]]
-    if { [$block findInst [$net getName]] != "NULL" || ($bterm != "NULL" && [$bterm getNet] != $net) } {
-      $net rename "[$net getName]_net"
-      incr renamed
-    }
-  }
-  puts "ECO: $renamed nets renamed apart from instances and ports"
-}
+source [file dirname [info script]]/eco_route.tcl
 
 # Leave the database as it is when nothing fails
 set failing [expr {$mode == "func" ? $electrical : 0}]
@@ -169,7 +154,6 @@ puts "ECO: [dict size $rerouted] nets on changed or moved cells to route again"
 # The router stopped with DRT-1231 on a routed pin of an untouched flop 0.8 to 2.0 um from a new hold
 # buffer, each time on another one (runs of 7c63ca3 and e5917a1). Routed again from their guides,
 # such nets take access points that fit their new neighbours.
-source [file dirname [info script]]/eco_route.tcl
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -181,18 +165,8 @@ set neighbours [drop_neighbour_wires $moved $::env(ECO_NEIGHBOUR_UM) rerouted]
 puts "ECO: $neighbours cells lie within $::env(ECO_NEIGHBOUR_UM) um of them, [dict size $rerouted] nets to route again in all"
 global_route -end_incremental
 
-# Route until clean
-set attempt [route_eco $reports/eco_drc.rpt rerouted]
-puts "ECO: routed clean in $attempt attempts, [dict size $rerouted] nets routed again"
-
-# Fill and write the new database
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-check_supplies
-rename_clashing_nets
-write_stage $output
-if { $output == "6_final" } {
-  write_def $results/6_final.def
-  write_verilog $results/6_final.v
-}
+# Route, in new sessions as long as the router asks for it (eco_pass.sh), then fill and write
+set rerouted_count [dict size $rerouted]
+route_eco $reports/eco_drc.rpt rerouted $results/${output}_retry.odb
+puts "ECO: routed clean in the first session, $rerouted_count nets routed again"
+finish_eco $output

@@ -91,65 +91,101 @@ proc drop_neighbour_wires {insts distance rerouted_name} {
   return [dict size $near]
 }
 
-# Route, and route again after dropping the nets that stop or break it
+# Rename each net that shares its name with an instance or with a port it does not reach
+# The clock stage names a clock gate's copy and its output net alike, and synthesis named the constant
+# that the RTL drives onto the scan outputs after scan_out[0]. A Verilog netlist joins such names, so
+# the netlists written for sign-off would not read, or would short a scan output to its old tie.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set bterm [$block findBTerm [$net getName]]
+    if { [$block findInst [$net getName]] != "NULL" || ($bterm != "NULL" && [$bterm getNet] != $net) } {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "ECO: $renamed nets renamed apart from instances and ports"
+}
+
+# Route once in this session
 # An untouched net can meet a pin just across a worker's edge from every access point of that pin
 # (scan_en on the SE bars of the scan flops), and detailed_route then stops with DRT-1231. A new
 # cell can also land under a routed wire of a net that was not touched, which the router then
-# leaves as a short. In both cases the named nets are routed again from their guides.
-proc route_eco {drc_report rerouted_name} {
+# leaves as a short. In both cases the named nets, and the nets beside a stranded pin, are dropped,
+# the database is written to retry_odb with its guides, and the session ends with code 3, so that
+# eco_pass.sh routes again in a new session. In the run of 99dd97e a second route in the session that
+# DRT-1231 had stopped began with 5,300 violations, against 400 to 500 in earlier ECOs, and stalled
+# at 1,875.
+proc route_eco {drc_report rerouted_name retry_odb} {
   upvar $rerouted_name rerouted
   set block [ord::get_db_block]
-  set attempts 6
-  for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-    puts "ECO: detailed route attempt $attempt"
-    if { [catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} message] } {
-      set stranded [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-      if { [llength $stranded] == 0 } {
-        utl::error FLW 23 "ECO detailed route failed on attempt $attempt: $message"
+  puts "ECO: detailed route, [dict size $rerouted] nets to route again"
+  if { [catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} message] } {
+    set stranded [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if { [llength $stranded] == 0 } {
+      utl::error FLW 23 "ECO detailed route failed: $message"
+    }
+    foreach {- pin} $stranded {
+      set net [router_pin_net $block $pin]
+      drop_wires $net rerouted
+      set owner [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if { $owner == "NULL" } {
+        set owner [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
       }
-      foreach {- pin} $stranded {
-        set net [router_pin_net $block $pin]
-        drop_wires $net rerouted
-        set owner [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if { $owner == "NULL" } {
-          set owner [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-        }
-        set beside 0
-        if { $owner != "NULL" } {
-          set beside [drop_neighbour_wires [list $owner] $::env(ECO_NEIGHBOUR_UM) rerouted]
-        }
-        puts "ECO: $pin has no access point, the wires of [$net getName] and of the nets on $beside cells beside it are dropped"
+      set beside 0
+      if { $owner != "NULL" } {
+        set beside [drop_neighbour_wires [list $owner] $::env(ECO_NEIGHBOUR_UM) rerouted]
       }
-      continue
+      puts "ECO: $pin has no access point, the wires of [$net getName] and of the nets on $beside cells beside it are dropped"
     }
-
-    set violations [lindex [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log] end]
-    if { $violations == "" } {
-      utl::error FLW 25 "ECO: detailed route reported no violation count"
-    }
-    puts "ECO: attempt $attempt ends with $violations violations, [dict size $rerouted] nets routed again"
-    if { $violations == 0 } {
-      return $attempt
-    }
-
-    set channel [open $drc_report]
-    set text [read $channel]
-    close $channel
-    set dropped 0
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$block findNet $name]
-      if { $net == "NULL" } {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if { $net == "NULL" } {
-        utl::error FLW 27 "ECO: net $name named in $drc_report is not in the block"
-      }
-      incr dropped [drop_wires $net rerouted]
-    }
-    puts "ECO: the wires of $dropped nets in violations are dropped"
-    if { $dropped == 0 } {
-      break
-    }
+    write_db $retry_odb
+    puts "ECO: written to $retry_odb, to be routed again in a new session"
+    exit 3
   }
-  utl::error FLW 26 "ECO: detailed route is not clean after $attempts attempts, see $drc_report"
+
+  set violations [lindex [regexp -all -inline -line {Number of violations = ([0-9]+)} $route_log] end]
+  if { $violations == "" } {
+    utl::error FLW 25 "ECO: detailed route reported no violation count"
+  }
+  puts "ECO: the route ends with $violations violations"
+  if { $violations == 0 } {
+    return
+  }
+
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set dropped 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net == "NULL" } {
+      utl::error FLW 27 "ECO: net $name named in $drc_report is not in the block"
+    }
+    incr dropped [drop_wires $net rerouted]
+  }
+  if { $dropped == 0 } {
+    utl::error FLW 26 "ECO: $violations violations name no signal net to route again, see $drc_report"
+  }
+  write_db $retry_odb
+  puts "ECO: the wires of $dropped nets in violations are dropped, written to $retry_odb to be routed again in a new session"
+  exit 3
+}
+
+# Fill and write the routed database of the pass
+proc finish_eco {output} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  check_supplies
+  rename_clashing_nets
+  write_stage $output
+  if { $output == "6_final" } {
+    write_def $::env(RESULTS_DIR)/6_final.def
+    write_verilog $::env(RESULTS_DIR)/6_final.v
+  }
+  file delete -force $::env(RESULTS_DIR)/${output}_retry.odb
 }
