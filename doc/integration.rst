@@ -196,7 +196,8 @@ shift-mode constraints only.
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-04's. The arc
+by the top's timing. The clock insertion below is signoff-05's (``apb_clk``
+from signoff-04, since the clock report does not judge it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
 
@@ -215,14 +216,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 273 to 320
-     - 182 to 219
+     - 273 to 323
+     - 186 to 223
    * - ``rx_clk``
-     - 85 to 88
-     - 54 to 57
+     - 85 to 89
+     - 54 to 58
    * - ``apb_clk``
-     - 80 to 86
-     - 49 to 55
+     - 80 to 86 (signoff-04)
+     - 49 to 55 (signoff-04)
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,12 +365,12 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-04's views the abstract matches the GDS and the pin order, and
-at FF every TX lane meets the DAC's window with at least 13.2 ps. At SS the
-forwarded clocks are high for about 509 ps, so the DAC samples 38 ps late in
-the word, and every TX lane misses the DAC's hold side, worst by 24.7 ps
-(16.5 ps with the lane table that adds back the pessimism of the clock path
-that a lane and its clock share, and 10.7 ps on the model). This is open.
+On signoff-05's views the abstract matches the GDS and the pin order, the
+model's lane arrivals lie within 1 ps of the block's, and at FF every TX lane
+meets the DAC's window with at least 17.9 ps. At SS the forwarded clocks are
+high for about 509 ps, so the DAC samples 38 ps late in the word, and every
+TX lane misses the DAC's hold side, worst by 16.4 ps from the block's
+earliest arrivals and by 10.6 ps on the model. This is open.
 
 A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
 inputs, INVx6, INVx3) shortened the high time at SS to 494.5 ps on a routed
@@ -379,7 +380,7 @@ buffers, and the block's own TX window then failed at SS by 7.4 ps. Of
 runs/forward-chain-search.txt), so the chain is three buffers, as in
 signoff-04. A top that needs the DAC's hold side at SS has these choices:
 a DAC whose hold requirement at the falling edge is at most 414 ps at SS
-(the view's 430.5 ps less the worst miss of 16.5 ps), a duty-cycle corrector on the forwarded clocks outside the block,
+(the view's 430.5 ps less the worst miss of 16.4 ps), a duty-cycle corrector on the forwarded clocks outside the block,
 or a DAC window defined with the clock's measured high time of 509 ps at
 SS and 481 ps at FF.
 
