@@ -84,7 +84,11 @@ it (``runs/signoff-05-paths.txt``, the TX lanes left to the lane tables):
 Sign-off
 --------
 
-SIGNOFF_VERDICT
+``slack`` failed on one item only: nothing fails under the pending row
+``bwf:slack``, which the run asks to remove, and 4b7a50d removes it. Every
+setup and hold check passes. These checks had passed when this record was
+written: lock, size, structure, design, grid, equiv, lvs, placement,
+parasitics, electrical (no slew or capacitance miss), corners and crossings.
 
 .. list-table:: Worst slack of the sign-off run, every path group
    :header-rows: 1
@@ -102,8 +106,6 @@ SIGNOFF_VERDICT
 Signoff-04's hold miss at FF (−17.7 ps into ``cal.pilot0.macro/wd_in``) is
 gone: the functional pass now times the nets it changes on a placement
 estimate under the SPEF.
-
-SIGNOFF_FIGURES
 
 Own checks
 ----------
