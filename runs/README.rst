@@ -139,3 +139,13 @@ stage builds the forwarded-clock chains.
      - not reached
      - not judged
      - eco-route-01.rst
+   * - signoff-05
+     - run of e5917a1 carried on at bc61022 and 96a25f7 in the same checkout, 12 threads
+     - GDS, views, sign-off run and own checks
+     - +1.6 (sign-off, TX lanes); +4.7 own report
+     - 0
+     - met at SS, TT and FF in func and shift (FF func +8.8)
+     - 0
+     - 0
+     - 61,111 cells
+     - signoff-05.rst

@@ -10,7 +10,7 @@ phase correction, which is folded into the beam weights. The block is one flat
 level in ASAP7 at 1.0625 GHz (941 ps), with about 62,000 cells and 20 SRAM
 macros.
 
-![Routed layout, metal layers M2 to M9, signoff-04](runs/route.png)
+![Routed layout, metal layers M2 to M9, signoff-05](runs/route.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), the review
@@ -21,16 +21,17 @@ and what the top needs to close around the block is in
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-signoff-04, a clean `make signoff` of 2609fd4, gave SIGNOFF OPEN: 27 checks
-pass, including gate simulation, equivalence, DRC, LVS, IR drop, clocks and
-every slew and capacitance limit, and `slack` is open on 2 hold endpoints at
-FF (−17.7 ps, into `cal.pilot0.macro`, in func and in shift alike). Every
-other setup and hold check is met at SS, TT and FF, and the scan-shift misses
-of signoff-03 are gone. Of the seven own checks, six pass and the
-integration check fails at SS on the DAC's hold side (worst −24.7 ps, and
-−16.5 ps with the lane table of 8168f54), because the forwarded clocks are
-high 509 of 941 ps at the pins. Both misses stand in
-`signoff/pending`.
+signoff-05, the run of e5917a1 carried on at bc61022 and 96a25f7 in the
+same checkout (not one clean `make signoff`; see
+[runs/signoff-05.rst](runs/signoff-05.rst)), meets every setup and hold
+check in func and shift at SS, TT and FF, with func setup +1.6 ps at SS on
+the TX lanes and func hold +3.8, +10.8 and +8.8 ps. signoff-04's hold miss
+at FF is gone. Its sign-off run failed `slack` only on the pending row that
+nothing fails under any more, which 4b7a50d removes. Of the seven own
+checks, six pass and the integration check fails at SS on the DAC's hold
+side (worst −16.4 ps), because the forwarded clocks are high 509 of 941 ps
+at the pins; that row stands in `signoff/pending` with three attempts and
+its cause. A clean `make signoff` of the present main has not run.
 
 Since signoff-04, main clocks each memory from a tree buffer up to two
 levels above its nearest leaf (bf09612), which cut the clock stage's hold
@@ -50,8 +51,8 @@ The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
 figures.
 
-Each figure below names its run, described in [runs/](runs/). signoff-04
-recorded its figures in runs/signoff.csv.
+Each figure below names its run, described in [runs/](runs/). Rows that
+name signoff-04 have not been measured on signoff-05 yet.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -61,24 +62,24 @@ recorded its figures in runs/signoff.csv.
 | mutants caught | 26 of 30, 14 of 20 in control | 96.7%, 80% in control | signoff-04 | met |
 | coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-04 | met |
 | three-column build | latency at most 11 | 11 | `tests/columns3/run.sh`, before the freeze | met |
-| cells | about 50,000 | 54,172 synthesized, 62,346 placed at the end | signoff-04 | met |
+| cells | about 50,000 | 54,172 synthesized, 61,111 at the end | signoff-05, `design-report` | met |
 | outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-04 | met |
-| setup at SS, TT, FF | WNS ≥ 0 | func +1.6, +5.8, +7.3 ps (TX lanes against their clock); shift +802 ps at SS | signoff-04 | met |
-| hold at SS, TT, FF | WNS ≥ 0 | func +3.8, +4.0, −17.7 ps; shift +21.7, +4.0, −17.7 ps; 2 endpoints miss at FF | signoff-04 | open |
-| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.6 ps at SS, 7.3 ps at FF | signoff-04, `tx-skew-report`, `lane-report` | met |
-| TX lane to lane skew | 50 ps | 5.2 ps SS, 3.0 ps FF | signoff-04, `lane-report` | met |
-| RX capture margin | positive | 113.8 ps SS, 136.4 ps FF | signoff-04, `lane-report` | met |
-| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 13.2 ps; SS −24.7 ps | signoff-04, `integration-check` | open |
-| core_clk insertion, skew | 350 ps, 80 ps | 319.6, 46.4 ps SS; 218.7, 36.9 ps FF | signoff-04, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 88.0, 3.3 ps SS | signoff-04, `clock-report` | met |
-| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-04 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | func +1.6, +5.8, +7.3 ps (TX lanes against their clock); shift +796 ps at SS | signoff-05 | met |
+| hold at SS, TT, FF | WNS ≥ 0 | func +3.8, +10.8, +8.8 ps; shift +15.9, +12.5, +7.7 ps | signoff-05 | met |
+| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.6 ps at SS, 7.3 ps at FF | signoff-05, `tx-skew-report`, `lane-report` | met |
+| TX lane to lane skew | 50 ps | 5.2 ps SS, 3.0 ps FF | signoff-05, `lane-report` | met |
+| RX capture margin | positive | 113.6 ps SS, 136.2 ps FF | signoff-05, `lane-report` | met |
+| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 17.9 ps; SS −16.4 ps | signoff-05, `integration-check` | open |
+| core_clk insertion, skew | 350 ps, 80 ps | 322.7, 49.5 ps SS; 222.7, 37.2 ps FF | signoff-05, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 89.0, 4.0 ps SS | signoff-05, `clock-report` | met |
+| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-05 | met |
 | routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-04 | met |
 | static IR drop | 3% per rail | 2.32% worst rail (16.2 mV) | signoff-04 | met |
 | power | reported | 134.6 mW at TT on the workload, 119.8 mW of it in the memories | signoff-04 | - |
-| SLVT share | at most 28% | 1.58% | signoff-04, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-04, `design-report` | met |
-| scan shift | every chain | all chains shift | signoff-04, `scan-shift` | met |
-| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-04, `four-state` | met |
+| SLVT share | at most 28% | 1.61% | signoff-05, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-05, `design-report` | met |
+| scan shift | every chain | all chains shift | signoff-05, `scan-shift` | met |
+| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-05, `four-state` | met |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The memories have typical-only timing views, so their paths, their
