@@ -108,10 +108,11 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores. On a clean clone of e5917a1 with an empty HOME, run at the
-lowest priority beside a whole flow at 12 threads, it passed all 5 steps in
-19 minutes 24 seconds (bench, mutants and coverage 1,164 s, flow to global
-placement 487 s, early sign-off 137 s); the mutants check, most of it one
+at 11 and 4 cores. On a clean clone of 96a25f7 with an empty HOME, run at the
+lowest priority beside two sign-off runs, it passed all 5 steps in 19 minutes
+2 seconds (bench, mutants and coverage 1,142 s, flow to global placement
+500 s, early sign-off 126 s), as a clone of e5917a1 did in 19 minutes 24
+seconds beside a flow at 12 threads; the mutants check, most of it one
 compile on one core, sets the time. On an idle machine a clean clone of
 5a8a312 took 17 minutes 33 seconds.
 
