@@ -31,7 +31,7 @@ rebuilt or kept by the content of its inputs:
    commands of the ``gds`` and ``views`` stages, and the own checks by
    their make targets, on ``build/bwf/6_final.odb``.
 4. ``signoff run signoff/bwf.toml --record -j 10`` ran on that database
-   from 05:56, beside the own checks.
+   from 05:56, beside the own checks, and took 55 minutes.
 
 Between the database of step 2 and 96a25f7 only the ECO's retry in a new
 session and the records changed, and the shift pass had not used it.
@@ -84,11 +84,24 @@ it (``runs/signoff-05-paths.txt``, the TX lanes left to the lane tables):
 Sign-off
 --------
 
-``slack`` failed on one item only: nothing fails under the pending row
-``bwf:slack``, which the run asks to remove, and 4b7a50d removes it. Every
-setup and hold check passes. These checks had passed when this record was
-written: lock, size, structure, design, grid, equiv, lvs, placement,
-parasitics, electrical (no slew or capacitance miss), corners and crossings.
+``signoff run signoff/bwf.toml --record -j 10`` ended in 3,315 s:
+
+.. code-block:: text
+
+   FAIL  slack        45 of 46 items passed, 1474 s
+     fail pending/*: nothing fails under the pending row bwf:slack: remove the row
+   SIGNOFF FAIL bwf (not signed off): 27 passed; failed: slack; not applicable: frozen,
+     antenna, rebuilt, levels, faults, record
+
+The one failed item is the project's own pending row for signoff-04's hold
+miss, which nothing fails under any more; 4b7a50d removes it. Every setup
+and hold item passes, and so do the 27 other checks: lock, size, structure,
+design, grid, equiv, lvs, placement, parasitics, electrical (no slew or
+capacitance miss), corners, crossings, bench (13 of 13), coverage, clocks,
+constrained, exceptions, sdc, macros, power, routing, rtl, drc (no marker
+outside the 17 stock rules), ir, mutants, gatesim (16 of 16) and goals. The
+run renewed runs/signoff.csv. A sign-off run with the row removed has not
+ended yet, so the design is not signed off.
 
 .. list-table:: Worst slack of the sign-off run, every path group
    :header-rows: 1
@@ -106,6 +119,22 @@ parasitics, electrical (no slew or capacitance miss), corners and crossings.
 Signoff-04's hold miss at FF (−17.7 ps into ``cal.pilot0.macro/wd_in``) is
 gone: the functional pass now times the nets it changes on a placement
 estimate under the SPEF.
+
+.. list-table:: Other sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static IR drop
+     - 2.31% (16.2 mV) on VSS, 1.87% (13.1 mV) on VDD
+   * - power at TT on the workload
+     - 134.6 mW, of which 119.8 mW in the 20 memories
+   * - cell area, wire length
+     - 8,179 um² (signoff-04: 8,269), 352,685 um
+   * - coverage, lines and branches
+     - 99.7%, 98.5%
+   * - mutants, control mutants
+     - 96.7%, 80% (the same five survivors as signoff-04)
 
 Own checks
 ----------

@@ -26,8 +26,10 @@ same checkout (not one clean `make signoff`; see
 [runs/signoff-05.rst](runs/signoff-05.rst)), meets every setup and hold
 check in func and shift at SS, TT and FF, with func setup +1.6 ps at SS on
 the TX lanes and func hold +3.8, +10.8 and +8.8 ps. signoff-04's hold miss
-at FF is gone. Its sign-off run failed `slack` only on the pending row that
-nothing fails under any more, which 4b7a50d removes. Of the seven own
+at FF is gone. Its sign-off run gave SIGNOFF FAIL on one item only, the
+pending row that nothing fails under any more, which 4b7a50d removes; the
+27 other checks pass, including gate simulation, equivalence, DRC, LVS, IR
+drop (2.31%), clocks and every slew and capacitance limit. Of the seven own
 checks, six pass and the integration check fails at SS on the DAC's hold
 side (worst −16.4 ps), because the forwarded clocks are high 509 of 941 ps
 at the pins; that row stands in `signoff/pending` with three attempts and
@@ -51,19 +53,19 @@ The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
 figures.
 
-Each figure below names its run, described in [runs/](runs/). Rows that
-name signoff-04 have not been measured on signoff-05 yet.
+Each figure below names its run, described in [runs/](runs/). signoff-05
+recorded its figures in runs/signoff.csv.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-04, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-04, workload | met |
-| bench runs | all pass | 13 of 13 bench items; gate simulation 16 of 16 on both netlists | signoff-04 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, 80% in control | signoff-04 | met |
-| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-04 | met |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-05, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-05, workload | met |
+| bench runs | all pass | 13 of 13 bench items; gate simulation 16 of 16 on both netlists | signoff-05 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, 80% in control | signoff-05 | met |
+| coverage | 90% of lines and branches | 99.7%, 98.5% | signoff-05 | met |
 | three-column build | latency at most 11 | 11 | `tests/columns3/run.sh`, before the freeze | met |
 | cells | about 50,000 | 54,172 synthesized, 61,111 at the end | signoff-05, `design-report` | met |
-| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-04 | met |
+| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-05 | met |
 | setup at SS, TT, FF | WNS ≥ 0 | func +1.6, +5.8, +7.3 ps (TX lanes against their clock); shift +796 ps at SS | signoff-05 | met |
 | hold at SS, TT, FF | WNS ≥ 0 | func +3.8, +10.8, +8.8 ps; shift +15.9, +12.5, +7.7 ps | signoff-05 | met |
 | TX lanes at the pins | ±40 ps of their clock | worst window slack 1.6 ps at SS, 7.3 ps at FF | signoff-05, `tx-skew-report`, `lane-report` | met |
@@ -73,9 +75,9 @@ name signoff-04 have not been measured on signoff-05 yet.
 | core_clk insertion, skew | 350 ps, 80 ps | 322.7, 49.5 ps SS; 222.7, 37.2 ps FF | signoff-05, `clock-report` | met |
 | rx_clk insertion, skew | 350 ps, 80 ps | 89.0, 4.0 ps SS | signoff-05, `clock-report` | met |
 | clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-05 | met |
-| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-04 | met |
-| static IR drop | 3% per rail | 2.32% worst rail (16.2 mV) | signoff-04 | met |
-| power | reported | 134.6 mW at TT on the workload, 119.8 mW of it in the memories | signoff-04 | - |
+| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-05 | met |
+| static IR drop | 3% per rail | 2.31% worst rail (16.2 mV, VSS), 1.87% VDD | signoff-05 | met |
+| power | reported | 134.6 mW at TT on the workload, 119.8 mW of it in the memories | signoff-05 | - |
 | SLVT share | at most 28% | 1.61% | signoff-05, `design-report` | met |
 | M7 reservation | a third of the tracks | 34.46% of the core width | signoff-05, `design-report` | met |
 | scan shift | every chain | all chains shift | signoff-05, `scan-shift` | met |
