@@ -100,8 +100,13 @@ design, grid, equiv, lvs, placement, parasitics, electrical (no slew or
 capacitance miss), corners, crossings, bench (13 of 13), coverage, clocks,
 constrained, exceptions, sdc, macros, power, routing, rtl, drc (no marker
 outside the 17 stock rules), ir, mutants, gatesim (16 of 16) and goals. The
-run renewed runs/signoff.csv. A sign-off run with the row removed has not
-ended yet, so the design is not signed off.
+run renewed runs/signoff.csv.
+
+A second ``signoff run signoff/bwf.toml --record -j 5`` on the same
+database, with the row removed (4b7a50d), passed ``slack`` with 45 of 45
+items, and routing, power, electrical, parasitics, corners, crossings, lvs,
+placement, design, structure and size, by 3,916 s. The rest of that run had
+not ended when this record was written, so the design is not signed off.
 
 .. list-table:: Worst slack of the sign-off run, every path group
    :header-rows: 1

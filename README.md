@@ -29,7 +29,9 @@ the TX lanes and func hold +3.8, +10.8 and +8.8 ps. signoff-04's hold miss
 at FF is gone. Its sign-off run gave SIGNOFF FAIL on one item only, the
 pending row that nothing fails under any more, which 4b7a50d removes; the
 27 other checks pass, including gate simulation, equivalence, DRC, LVS, IR
-drop (2.31%), clocks and every slew and capacitance limit. Of the seven own
+drop (2.31%), clocks and every slew and capacitance limit. A second sign-off
+run on the same database with that row removed passed `slack` with 45 of
+45 items; the rest of it had not ended when this was written. Of the seven own
 checks, six pass and the integration check fails at SS on the DAC's hold
 side (worst −16.4 ps), because the forwarded clocks are high 509 of 941 ps
 at the pins; that row stands in `signoff/pending` with three attempts and
