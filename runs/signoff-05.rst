@@ -104,8 +104,11 @@ run renewed runs/signoff.csv.
 
 A second ``signoff run signoff/bwf.toml --record -j 5`` on the same
 database, with the row removed (4b7a50d), passed ``slack`` with 45 of 45
-items, and routing, power, electrical, parasitics, corners, crossings, lvs,
-placement, design, structure and size, by 3,916 s. The rest of that run had
+items, and every other check it had ended by 4,720 s passed too: routing,
+power, electrical, parasitics, corners, crossings, lvs, placement, design,
+structure, size, bench, grid, equiv, macros, ir, coverage, constrained,
+clocks, exceptions, sdc, rtl and gatesim. drc and mutants were still
+running. The rest of that run had
 not ended when this record was written, so the design is not signed off.
 
 .. list-table:: Worst slack of the sign-off run, every path group
