@@ -107,9 +107,10 @@ database, with the row removed (4b7a50d), passed ``slack`` with 45 of 45
 items, and every other check it had ended by 4,720 s passed too: routing,
 power, electrical, parasitics, corners, crossings, lvs, placement, design,
 structure, size, bench, grid, equiv, macros, ir, coverage, constrained,
-clocks, exceptions, sdc, rtl, gatesim and, by 5,339 s, drc. mutants was still
-running. The rest of that run had
-not ended when this record was written, so the design is not signed off.
+clocks, exceptions, sdc, rtl, gatesim, drc and mutants. It ended in 5,534 s
+with ``SIGNOFF PASS bwf: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``. The database is signed off by the
+command, but it does not come from one clean ``make signoff``.
 
 .. list-table:: Worst slack of the sign-off run, every path group
    :header-rows: 1

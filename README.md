@@ -30,8 +30,9 @@ at FF is gone. Its sign-off run gave SIGNOFF FAIL on one item only, the
 pending row that nothing fails under any more, which 4b7a50d removes; the
 27 other checks pass, including gate simulation, equivalence, DRC, LVS, IR
 drop (2.31%), clocks and every slew and capacitance limit. A second sign-off
-run on the same database with that row removed passed `slack` with 45 of
-45 items; the rest of it had not ended when this was written. Of the seven own
+run on the same database with that row removed gave SIGNOFF PASS (28
+checks). That database is not from one clean `make signoff`, so issue
+closure and release 1.0 still wait for one. Of the seven own
 checks, six pass and the integration check fails at SS on the DAC's hold
 side (worst −16.4 ps), because the forwarded clocks are high 509 of 941 ps
 at the pins; that row stands in `signoff/pending` with three attempts and
