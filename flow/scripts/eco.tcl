@@ -89,11 +89,15 @@ foreach spef_slack $spef_slacks again [worst_slacks] {
 }
 puts "ECO: the SPEF read over the placement estimate gives the same worst slacks"
 
+# Setup repair leaves buffering out: a rebuffered net's tree is built from global routes, and the
+# incremental global route holds none for a detail-routed net. In the run of bd2a8f8 the functional
+# pass stopped there with RSZ-0074 ("found route to 1 pins, expected 8") on a -17.4 ps setup miss at
+# SS, which sizing alone then repaired (two cells to a faster threshold voltage).
 if { $mode == "func" } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
 } elseif { $mode == "hold" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
 } else {
