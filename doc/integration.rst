@@ -196,8 +196,8 @@ shift-mode constraints only.
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-05's (``apb_clk``
-from signoff-04, since the clock report does not judge it). The arc
+by the top's timing. The clock insertion below is signoff-06's, from its
+clock report (which lists ``apb_clk`` without judging it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
 
@@ -216,14 +216,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 273 to 323
-     - 186 to 223
+     - 273 to 322
+     - 185 to 222
    * - ``rx_clk``
      - 85 to 89
      - 54 to 58
    * - ``apb_clk``
-     - 80 to 86 (signoff-04)
-     - 49 to 55 (signoff-04)
+     - 80 to 86
+     - 49 to 55
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,7 +365,7 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-05's views the abstract matches the GDS and the pin order, the
+On signoff-06's views, as on signoff-05's, the abstract matches the GDS and the pin order, the
 model's lane arrivals lie within 1 ps of the block's, and at FF every TX lane
 meets the DAC's window with at least 17.9 ps. At SS the forwarded clocks are
 high for about 509 ps, so the DAC samples 38 ps late in the word, and every
