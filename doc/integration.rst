@@ -155,9 +155,9 @@ each rail only there.
 The requirement allows a static drop of 3% per rail in all. The block's
 drop was analysed with a feed point on its M9 straps for each bump of a
 rail, VDD and VSS each on a pitch of about 50 um, and with each memory
-counted at 3 mW. On signoff-04's database the worst rail drops 2.32%
-(16.2 mV), so the top's grid and bumps may add at most 0.68% before the
-sum reaches 3%. A coarser bump pitch than 50 um raises the block's own share.
+counted at 3 mW. On signoff-06's database (release 1.0) the worst rail,
+VSS, drops 2.31% (16.2 mV) and VDD 1.87% (13.1 mV), so the top's grid and
+bumps may add at most 0.69% on VSS before the sum reaches 3%. A coarser bump pitch than 50 um raises the block's own share.
 
 Timing at the top
 -----------------
@@ -411,6 +411,9 @@ What the model does not cover
 * The model holds no power, leakage or noise data, and the parasitics come
   from one extraction corner, used at both timing corners.
 * The SRAM macros have only a typical timing view, which serves at both
-  corners.
+  corners. These figures rest on it and are estimates: the slack of every
+  path into or out of a memory at SS and FF, the hold buffers on memory
+  inputs (3,755 of 7,160 in signoff-06), the memories' 119.8 mW of the
+  block's 134.6 mW, and the IR drop, which counts each memory at 3 mW.
 * The constraint files refer to registers inside the block. They serve for
   timing the netlist with the parasitics, not at the top with the model.

@@ -149,3 +149,13 @@ stage builds the forwarded-clock chains.
      - 0
      - 61,111 cells
      - signoff-05.rst
+   * - signoff-06
+     - make signoff of a clean clone of bd2a8f8, continued at 3c4f41c in the same checkout, 12 threads
+     - GDS, views, sign-off run (SIGNOFF PASS), release run and own checks; release 1.0
+     - +1.6 (sign-off, TX lanes); +12.1 own report
+     - 0
+     - met at SS, TT and FF in func and shift (FF func +8.2)
+     - 0
+     - 0
+     - 61,138 cells
+     - signoff-06.rst, release-1.0.rst

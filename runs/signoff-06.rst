@@ -36,8 +36,57 @@ ran beside them on the same database, with its own output folder.
 Sign-off
 --------
 
-The sign-off run and the release run had not ended when this record was
-first committed; their verdicts follow in a later commit.
+``signoff run signoff/bwf.toml --record -j 12``, the sign-off step of
+``make signoff``, ended in 2,956 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwf: 28 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults, record
+
+Every check passed: lock, size, structure, design, crossings, equiv,
+placement, lvs, grid, macros, electrical (no slew or capacitance miss),
+parasitics, slack (45 of 45 items), corners, bench (13 of 13), coverage,
+power, exceptions, constrained, clocks, sdc, ir, gatesim (16 of 16), drc
+(no marker outside the stock rules), routing, rtl, mutants and goals. The
+run renewed runs/signoff.csv. ``make signoff`` itself ended with
+"8 passed, 1 failed" and exit status 1: its one failed step is the
+integration check below, which signoff/pending lists.
+
+.. list-table:: Worst slack of the sign-off run, every path group
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF
+     - hold SS / TT / FF
+   * - func
+     - +1.6 / +5.8 / +7.3 ps (TX lanes against their clock)
+     - +3.8 / +10.8 / +8.2 ps
+   * - shift
+     - +797.2 / +853.2 / +881.7 ps
+     - +17.6 / +12.8 / +7.6 ps
+
+.. list-table:: Other sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - static IR drop
+     - 2.31% (16.2 mV) on VSS, 1.87% (13.1 mV) on VDD
+   * - power at TT on the workload
+     - 134.6 mW, of which 119.8 mW in the 20 memories
+   * - cell area, wire length
+     - 8,181 um² (signoff-05: 8,179), 352,811 um
+   * - cells
+     - 54,172 synthesized, 61,138 placed
+   * - coverage, lines and branches
+     - 99.7%, 98.5%
+   * - mutants, control mutants
+     - 96.7%, 80%
+   * - workload
+     - 265.67 Msps a subcarrier, latency 9 cycles
+
+The release run is described in release-1.0.rst.
 
 ECO
 ---
