@@ -20,8 +20,20 @@ What was run
 Release run
 -----------
 
-The release run had not ended when this record was first committed; its
-verdict follows in a later commit.
+``signoff run signoff/bwf.toml --release -j 6`` ended in 4,974 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwf: 29 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults
+
+Under the release bars every check passed: lock, size, structure, design,
+crossings, lvs, placement, equiv, bench (13 of 13), grid, coverage, macros,
+rtl, power, parasitics, electrical, slack (45 of 45), corners, ir, routing,
+exceptions, constrained, clocks, sdc, gatesim (16 of 16), drc, mutants,
+goals, and record (20 of 20 figures within 2% of runs/signoff.csv, as step 1
+had renewed it in that checkout). The project lists no extra bench and no
+fault, so the release bars judged the same benches as step 1.
 
 Hand-off views
 --------------
@@ -123,7 +135,11 @@ The README's table takes every figure from signoff-06 and its release run:
 setup, hold, IR drop, power, area, coverage and mutants from the sign-off
 run's report (runs/signoff.csv holds the recorded ones), the lanes, clocks,
 utilization and the integration check from the own checks of the same
-``make signoff``.
+``make signoff``. The release run's report gives the same figures as step 1's
+sign-off run: setup +1.6 / +5.8 / +7.3 ps and hold +3.8 / +10.8 / +8.2 ps in
+func at SS / TT / FF, shift hold +17.6 / +12.8 / +7.6 ps, IR drop 2.31%,
+134.6 mW, 8,181 um² of cells, 61,138 cells, coverage 99.7% and 98.5%, mutants
+96.7% and 80%, and 265.67 Msps. Each equals the README's figure.
 
 Open
 ----

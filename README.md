@@ -27,10 +27,10 @@ rebuffering met RSZ-0074), continued in the same checkout at 3c4f41c, the
 commit whose flow gives every figure: the stages up to detailed routing were
 kept by the content of their inputs, and the ECO and every later step ran
 again (see [runs/signoff-06.rst](runs/signoff-06.rst)). Its sign-off run
-gave **SIGNOFF PASS** (28 checks). The release run,
-`signoff run signoff/bwf.toml --release` on the same database, had not
-ended at this commit; [runs/release-1.0.rst](runs/release-1.0.rst) records
-it. Later commits change only
+gave **SIGNOFF PASS** (28 checks), and the release run,
+`signoff run signoff/bwf.toml --release` on the same database, gave
+**SIGNOFF PASS** (29 checks) with the same figures
+([runs/release-1.0.rst](runs/release-1.0.rst)). Later commits change only
 records and documents.
 
 Every setup and hold check is met in func and shift at SS, TT and FF, with
@@ -112,12 +112,12 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores. On a clean clone of 96a25f7 with an empty HOME, run at the
-lowest priority beside two sign-off runs, it passed all 5 steps in 19 minutes
-2 seconds (bench, mutants and coverage 1,142 s, flow to global placement
-500 s, early sign-off 126 s), as a clone of e5917a1 did in 19 minutes 24
-seconds beside a flow at 12 threads; the mutants check, most of it one
-compile on one core, sets the time. On an idle machine a clean clone of
+at 11 and 4 cores. On a clean clone of f14fc11 with an empty HOME, beside
+the release run at 6 cores, it passed all 5 steps in 18 minutes 9 seconds
+(bench, mutants and coverage 1,089 s, flow to global placement 462 s, early
+sign-off 92 s); a clean clone of 96a25f7 took 19 minutes 2 seconds beside two
+sign-off runs. The mutants check, most of it one compile on one core, sets
+the time. On an idle machine a clean clone of
 5a8a312 took 17 minutes 33 seconds.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
