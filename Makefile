@@ -21,7 +21,7 @@ export FLOW_HOME PLACE_DENSITY SCAN_CHAINS SCAN_DOMAINS SCAN_CELL_MAP SYNC_FIRST
 export FAST_LVT_LIBS FAST_SLVT_LIBS CLOCK_WIRE_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER MACRO_CLOCK_PIN
 export CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER CLOCK_DELAY_BUFFER_DERATE CLOCK_PIN_BUFFER CLOCK_PIN_BUFFER_PORTS CLOCK_TREE_OPTIONS MEMORY_CLOCK_LEVELS MEMORY_CLOCK_RADIUS CLOCK_GATE_CELL CLOCK_GATE_SINKS CLOCK_LEAF_SLEW_PS CLOCK_LEAF_SPAN
 export MAX_CLOCK_ROUTING_LAYER FORWARD_BUFFER FORWARD_GROUPS FORWARD_CHAIN LANE_OUTPUT_BUFFER LANE_INVERTER FORWARD_OUTPUT_BUFFER ECO_REPAIR HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS
-export ECO_HOLD_MARGIN_PS ECO_SHIFT_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_NEIGHBOUR_UM SDC_SHIFT SDC_FLOW_SHIFT
+export ECO_HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_SHIFT_HOLD_MARGIN_PS ECO_SLEW_MARGIN ECO_NEIGHBOUR_UM SDC_SHIFT SDC_FLOW_SHIFT
 export ROUTING_ADJUSTMENT FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH KLAYOUT_LAYERS
 
 STAGE = flow/scripts/stage.sh
@@ -31,7 +31,7 @@ SCRIPTS = flow/scripts
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LVT_LIBS) $(SLVT_LIBS)
 COMMON = flow/settings.mk $(SCRIPTS)/load.tcl $(VIEWS) $(SDC_FILES)
 
-.PHONY: all libs libs_fast synth floorplan pdn global_place place cts shift_hold global_route route gds eco clock-report tx-skew-report skew-report-test flow-ci clean
+.PHONY: all libs libs_fast synth floorplan pdn global_place place cts shift_hold global_route route gds eco clock-report tx-skew-report skew-report-test eco-check-test flow-ci clean
 
 all: place
 
@@ -115,7 +115,7 @@ ECO_STEPS = \
 eco: route
 	@$(STAGE) eco "$(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.def $(RESULTS_DIR)/6_final.spef" \
 	  "$(BACKEND) $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_pass.sh $(SCRIPTS)/eco_check.tcl $(RESULTS_DIR)/6_3_fill.odb" \
-	  "ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \
+	  "ECO_REPAIR=$(ECO_REPAIR) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \
 	  -- bash -c "$(ECO_STEPS)"
 
 gds: eco
@@ -155,6 +155,11 @@ tx-skew-report:
 skew-report-test:
 	SDC_FILE=$(SDC_FUNC) bash flow/checks/tests/skew_reports.sh $(REPORT_ODB)
 
+# Show that the ECO check fails on damaged copies of the final database and on a missing SPEF
+eco-check-test:
+	SDC_FUNC=$(SDC_FUNC) SDC_FLOW_SHIFT=$(SDC_FLOW_SHIFT) ECO_CHECK_OUT=$(BUILD_DIR)/checks/eco_check \
+	  bash flow/checks/tests/eco_check.sh $(RESULTS_DIR)
+
 # Study: time 2,400 forward clock chains on the report database and rank them
 STUDY_DIR = $(BUILD_DIR)/studies/forward_chains
 study-forward-chains:
@@ -166,6 +171,13 @@ flow-ci: global_place
 
 clean:
 	rm -rf $(RESULTS_DIR)
+
+# Setup slack of the APB register-write cone at placement, after the tree and at global route, SS only
+CONE_RESULTS ?= $(RESULTS_DIR)
+CONE_OUT ?= $(RESULTS_DIR)/reports/cone.txt
+.PHONY: cone-report
+cone-report:
+	bash flow/tools/cone_report.sh $(CONE_RESULTS) $(CONE_OUT)
 
 include flow/ci.mk
 include flow/handoff.mk

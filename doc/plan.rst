@@ -242,6 +242,29 @@ Budgets
      - west 76, east 104, north 122
      - stream 74 and front end 2; TX 68, RX 34, core clock and reset 2; APB 88 and test 34
 
+Setup margin of the flow
+------------------------
+
+Repair at placement, after the tree and at global route brings every endpoint
+but the TX lanes to 25 ps of setup slack at SS (``SETUP_MARGIN_PS``), and the
+ECO's functional pass brings it to 15 ps on the routed extraction
+(``ECO_SETUP_MARGIN_PS``). Hold keeps its own margins of 5 to 10 ps. The
+figures rest on what runs of the flow without a setup margin were seen to
+move:
+
+- from global route to the routed extraction, the worst core_clk path lost
+  11.1 ps in signoff-06 (-6.3 to -17.4 ps at SS);
+- in a clean run of the release-1.0 commit, the ECO's placement estimate for
+  nets it changed read 8.7 ps better than the extraction of its result did;
+- that run and signoff-06 started the ECO 12 ps apart on the same endpoint.
+
+25 ps before routing covers the first two together. The ECO's 15 ps leaves at
+least 10 ps on every core_clk path in the sign-off run after the ECO's own
+estimate error. That 10 ps is the margin that the release asks of the worst
+core_clk path, so that a run-to-run move of 12 ps cannot make it negative.
+The TX lanes are left out: their window binds them both ways, the ECO does
+not repair them, and the TX skew report judges them one corner at a time.
+
 Floorplan
 ---------
 
@@ -294,6 +317,20 @@ The RTL is frozen at commit 615a05e. From there on an RTL change needs a
 reason from a report, a review or a failing test, and is named in the run
 record that first uses it. The last change before the freeze was the pending
 copy at a further strobe's edge, which the strobe case of the bench called for.
+
+One change was made after the freeze, for release 1.1. A clean rebuild of
+release 1.0 missed setup at SS by 0.2 ps on ``apb.access_index[1]`` to
+``apb.pilot_low_write``: the captured register index fanned out through a
+deep decode (fault, write strobe, register select) to every write strobe, and
+the worst core_clk paths of signoff-06 lay in the same cone. The register
+interface now decodes the access from the held request and captures the
+fault, the write and one select per register or group together with the
+access, so each strobe of the execute cycle is a register ANDed with the
+state. The codebook decodes ``stage_index`` into a registered one-hot target
+a cycle ahead of ``stage_write``, which rises only on the cycle after the
+capture. An access takes the same number of core cycles as before and the
+locked testbench runs unchanged; the specification's register timing does
+not change.
 
 At 53% starting utilization the synthesized netlist gave this outline. It is
 now a goal of the limits (``die_area_um2`` at most 41,888), and the flow builds

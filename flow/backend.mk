@@ -62,6 +62,9 @@ SHIFT_HOLD_MARGIN_PS = 10
 # A net that the ECO reroutes comes out up to 6 ps faster than its global route estimate, so the hold
 # margin is twice the tree stage's. Slew is repaired 10% inside its limit for the same reason.
 ECO_HOLD_MARGIN_PS = 10
+# Functional setup is repaired on the extraction to 15 ps, so that what the ECO's own changes move
+# (8.7 ps in a clean run of 36764a7) leaves the sign-off run at least 10 ps on every core_clk path.
+ECO_SETUP_MARGIN_PS = 15
 ECO_SHIFT_HOLD_MARGIN_PS = 10
 ECO_SLEW_MARGIN = 10
 

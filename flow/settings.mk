@@ -79,4 +79,11 @@ SCAN_CHAINS = 16
 SCAN_DOMAINS = core_clk apb_clk rx_clk
 SCAN_CELL_MAP = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L
 SYNC_FIRST_STAGE = *.meta*
-SETUP_MARGIN_PS = 0
+# Setup margin of repair at placement, after the tree and at global route (ps)
+# Every endpoint but the TX lanes, whose window binds them both ways, is repaired to this much setup
+# slack. With no margin, a clean run of 36764a7 missed by 0.2 ps at SS: from global route to the
+# routed extraction the worst core_clk path lost 11.1 ps in signoff-06 (-6.3 to -17.4 ps), the
+# ECO's placement estimate moved 8.7 ps from what the routed extraction read, and two runs of one
+# flow started the ECO 12 ps apart. 25 ps covers the first two together and leaves the sign-off
+# run at least 10 ps on the third.
+SETUP_MARGIN_PS = 25

@@ -210,7 +210,9 @@ module bwf_apb #(
   reg [1:0]  settle;
   reg        armed;
   reg        access_write;
-  reg        access_mapped;
+  reg        access_fault;
+  reg        access_performs;
+  reg [17:0] access_select;
   reg [5:0]  access_index;
   reg [31:0] access_data;
 
@@ -239,12 +241,60 @@ module bwf_apb #(
   wire       page_zero = request_address[15:8] == 8'd0;
   wire       mapped = page_zero & ((index <= 6'd9) | ((index >= 6'd16) & (index <= 6'd41)) | ((index >= 6'd48) & (index <= 6'd55)));
 
-  wire command_access = access_write & (access_index == 6'd5);
+  // The access is decoded from the held request, and the decode is captured with the access, so
+  // that the strobes of the execute cycle come from registers and not from a decode of the captured
+  // index. The request is held for the whole handshake, so this adds no cycle to an access.
+  wire [2:0] request_code = request_data[2:0];
+  wire       request_code_valid = (request_code != 3'd0) & (request_code <= 3'd5);
+  wire       request_fault = ~mapped | (request_write & (index == 6'd5) & ~request_code_valid);
+  wire       request_performs = request_write & ~request_fault;
+
+  // One select for each register or group that a performed write reaches
+  localparam SELECT_CONTROL    = 0;
+  localparam SELECT_IRQ_STATUS = 1;
+  localparam SELECT_IRQ_ENABLE = 2;
+  localparam SELECT_ROW        = 3;
+  localparam SELECT_PILOT      = 4;
+  localparam SELECT_PILOT_LOW  = 5;
+  localparam SELECT_PILOT_HIGH = 6;
+  localparam SELECT_STAGE      = 7;
+  localparam SELECT_MASK       = 8;
+  localparam SELECT_LAG        = 9;
+  localparam SELECT_NORM       = 10;
+  localparam SELECT_MU         = 11;
+  localparam SELECT_FLOOR      = 12;
+  localparam SELECT_ABORTS     = 13;
+  localparam SELECT_UNDERFLOWS = 14;
+  localparam SELECT_RX_ERRORS  = 15;
+  localparam SELECT_CORRECTION = 16;
+  localparam SELECT_COMMAND    = 17;
+
+  wire [17:0] request_select = {18{request_performs}} & {
+    index == 6'd5,
+    index[5:3] == 3'b110,
+    index == 6'd41,
+    index == 6'd40,
+    index == 6'd39,
+    index == 6'd36,
+    index == 6'd35,
+    index == 6'd34,
+    index == 6'd33,
+    index == 6'd32,
+    index[5:4] == 2'b01,
+    index == 6'd9,
+    index == 6'd8,
+    index == 6'd7,
+    index == 6'd6,
+    index == 6'd4,
+    index == 6'd3,
+    index == 6'd1
+  };
+
+  wire execute = core_state == CORE_EXECUTE;
   wire [2:0] command_code = access_data[2:0];
-  wire command_valid = (command_code != 3'd0) & (command_code <= 3'd5);
   wire command_waits = command_code >= 3'd2;
-  wire access_fault = ~access_mapped | (command_access & ~command_valid);
-  wire write_strobe = (core_state == CORE_EXECUTE) & access_write & ~access_fault;
+  wire write_strobe = execute & access_performs;
+  wire [17:0] write_select = {18{execute}} & access_select;
 
   // Run the core access state machine
   always @(posedge core_clk) begin
@@ -271,14 +321,14 @@ module bwf_apb #(
         end
         CORE_EXECUTE: begin
           access_error <= access_fault;
-          if (write_strobe && command_access) begin
+          if (write_select[SELECT_COMMAND]) begin
             refold_request <= command_code == 3'd1;
             row_commit <= command_code == 3'd2;
             row_fetch <= command_code == 3'd3;
             pilot_commit <= command_code == 3'd4;
             pilot_fetch <= command_code == 3'd5;
           end
-          if (write_strobe && command_access && command_waits) begin
+          if (write_select[SELECT_COMMAND] && command_waits) begin
             core_state <= CORE_COMMAND;
           end else begin
             core_state <= CORE_ACK;
@@ -305,7 +355,9 @@ module bwf_apb #(
   always @(posedge core_clk) begin
     if (core_state == CORE_IDLE && armed && request_seen) begin
       access_write <= request_write;
-      access_mapped <= mapped;
+      access_fault <= request_fault;
+      access_performs <= request_performs;
+      access_select <= request_select;
       access_index <= index;
       access_data <= request_data;
     end
@@ -342,19 +394,33 @@ module bwf_apb #(
       mu_register <= 4'd0;
       floor_register <= 17'd0;
     end else begin
-      case (access_index)
-        6'd1: control <= access_data[1:0];
-        6'd4: irq_enable <= access_data[6:0];
-        6'd6: row_register <= access_data[7:0];
-        6'd7: pilot_register <= access_data[8:0];
-        6'd32: mask_register <= access_data[7:0];
-        6'd33: lag_register <= access_data[13:0];
-        6'd34: norm_register <= access_data[4:0];
-        6'd35: mu_register <= access_data[3:0];
-        6'd36: floor_register <= access_data[16:0];
-        default: begin
-        end
-      endcase
+      if (access_select[SELECT_CONTROL]) begin
+        control <= access_data[1:0];
+      end
+      if (access_select[SELECT_IRQ_ENABLE]) begin
+        irq_enable <= access_data[6:0];
+      end
+      if (access_select[SELECT_ROW]) begin
+        row_register <= access_data[7:0];
+      end
+      if (access_select[SELECT_PILOT]) begin
+        pilot_register <= access_data[8:0];
+      end
+      if (access_select[SELECT_MASK]) begin
+        mask_register <= access_data[7:0];
+      end
+      if (access_select[SELECT_LAG]) begin
+        lag_register <= access_data[13:0];
+      end
+      if (access_select[SELECT_NORM]) begin
+        norm_register <= access_data[4:0];
+      end
+      if (access_select[SELECT_MU]) begin
+        mu_register <= access_data[3:0];
+      end
+      if (access_select[SELECT_FLOOR]) begin
+        floor_register <= access_data[16:0];
+      end
     end
   end
 
@@ -376,10 +442,10 @@ module bwf_apb #(
       pilot_high_write <= 1'b0;
       correction_write <= 1'b0;
     end else begin
-      stage_write <= write_strobe & (access_index[5:4] == 2'b01);
-      pilot_low_write <= write_strobe & (access_index == 6'd8);
-      pilot_high_write <= write_strobe & (access_index == 6'd9);
-      correction_write <= write_strobe & (access_index[5:3] == 3'b110);
+      stage_write <= write_select[SELECT_STAGE];
+      pilot_low_write <= write_select[SELECT_PILOT_LOW];
+      pilot_high_write <= write_select[SELECT_PILOT_HIGH];
+      correction_write <= write_select[SELECT_CORRECTION];
     end
   end
 
@@ -390,7 +456,7 @@ module bwf_apb #(
   // Interrupt status, set by events and cleared by writing one
   reg  [6:0] irq_status;
   wire [6:0] irq_events = {rx_error, underflow, cal_floor_event, cal_abort, cal_update, swap_done, refold_done};
-  wire [6:0] irq_clear = (write_strobe && access_index == 6'd3) ? access_data[6:0] : 7'd0;
+  wire [6:0] irq_clear = write_select[SELECT_IRQ_STATUS] ? access_data[6:0] : 7'd0;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
@@ -407,9 +473,9 @@ module bwf_apb #(
   reg [15:0] underflow_count;
   reg [15:0] rx_error_count;
 
-  wire abort_clear = write_strobe & (access_index == 6'd39);
-  wire underflow_clear = write_strobe & (access_index == 6'd40);
-  wire rx_error_clear = write_strobe & (access_index == 6'd41);
+  wire abort_clear = write_select[SELECT_ABORTS];
+  wire underflow_clear = write_select[SELECT_UNDERFLOWS];
+  wire rx_error_clear = write_select[SELECT_RX_ERRORS];
 
   always @(posedge core_clk) begin
     if (core_reset) begin

@@ -131,6 +131,19 @@ module bwf_codebook (
   wire stage_clock;
   integer i;
 
+  // The staging word that a register write reaches, decoded a cycle ahead of the write. The register
+  // interface sets stage_index when it captures an access and holds it to the access's end, and
+  // raises stage_write from the next cycle on, so the decode is settled before any write.
+  reg [15:0] stage_target;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      stage_target <= 16'd0;
+    end else begin
+      stage_target <= 16'd1 << stage_index;
+    end
+  end
+
   bwf_clock_gate stage_gate (
     .clk(clk),
     .enable(stage_write | fetch_load | reset),
@@ -148,7 +161,11 @@ module bwf_codebook (
         stage[i] <= read_row[24 * i +: 24];
       end
     end else if (stage_write) begin
-      stage[stage_index] <= write_data;
+      for (i = 0; i < 16; i = i + 1) begin
+        if (stage_target[i]) begin
+          stage[i] <= write_data;
+        end
+      end
     end
   end
 

@@ -128,9 +128,9 @@ set_max_delay 941 -ignore_clock_latency -from $irq_level -to $irq_meta
 set_false_path -hold -from $irq_level -to $irq_meta
 
 # The access is held from before the request rises until after the acknowledge falls, and the core
-# samples it only once the synchronized request is high
+# samples it, and the decode of it, only once the synchronized request is high
 set access_held [get_cells {apb.request_write* apb.request_address* apb.request_data*}]
-set access_capture [get_pins {apb.access_write*/D apb.access_mapped*/D apb.access_index*/D apb.access_data*/D}]
+set access_capture [get_pins {apb.access_write*/D apb.access_fault*/D apb.access_performs*/D apb.access_select*/D apb.access_index*/D apb.access_data*/D}]
 set_max_delay 941 -ignore_clock_latency -from $access_held -to $access_capture
 set_false_path -hold -from $access_held -to $access_capture
 

@@ -273,7 +273,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two runs of one flow at 12 threads with equal inputs it flipped three cells
+# of the tree stage differently (runs of 36764a7 and signoff-06), and every later stage differed.
 check_placement -verbose
 global_connect
 check_supplies

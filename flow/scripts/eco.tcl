@@ -27,10 +27,12 @@ puts "ECO: $mode mode, $electrical slew and capacitance misses before repair"
 source [file dirname [info script]]/eco_route.tcl
 
 # Leave the database as it is when nothing fails
+# In the functional pass, setup counts as failing below its ECO margin, which repair aims at.
 set failing [expr {$mode == "func" ? $electrical : 0}]
 foreach corner $::corners {
   foreach side [expr {$mode == "hold" ? {-min} : {-max -min}}] {
-    if { [sta::worst_slack -corner $corner $side] < 0 } {
+    set limit [expr {$mode == "func" && $side == "-max" ? $::env(ECO_SETUP_MARGIN_PS) : 0}]
+    if { [sta::worst_slack -corner $corner $side] < $limit } {
       incr failing
     }
   }
@@ -95,9 +97,9 @@ puts "ECO: the SPEF read over the placement estimate gives the same worst slacks
 # SS, which sizing alone then repaired (two cells to a faster threshold voltage).
 if { $mode == "func" } {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering
 } elseif { $mode == "hold" } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
 } else {

@@ -30,14 +30,21 @@ foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$pattern]
 }
 
-# The first round gives up on the TX lanes, whose forwarded clock is only built with the tree, so a
-# second round goes on with the rest of the endpoints.
+# The TX lanes are left out: their forwarded clock is only built with the tree, and their window
+# binds them both ways, so they take no setup margin (before this, the first of the two rounds gave
+# up on them). The second round goes on from where the first stops.
+set lane_ports {}
+foreach group $::env(FORWARD_GROUPS) {
+  lappend lane_ports {*}[get_ports [lindex [split $group :] 1]]
+}
+set_false_path -to $lane_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in two runs of one flow at 12 threads with equal inputs it flipped three cells
+# of the tree stage differently (runs of 36764a7 and signoff-06), and every later stage differed.
 check_placement -verbose
 global_connect
 
