@@ -24,6 +24,16 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 repair_design
 
+# One tie cell for each pin it holds, placed beside the pin
+# Synthesis maps every constant to one tie cell. In the run of 99fac7d the TIEHI net reached 27 pins
+# from the east strip to the calibration unit, its routed slew was 437 ps at SS against the 320 ps
+# limit, and repair_design leaves a tie cell's net alone, so the ECO could not repair it.
+foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
+  lassign $tie tie_cell tie_port
+  set tie_lib [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $tie_lib/$tie_cell/$tie_port
+}
+
 # Repair setup, letting critical cells move to SLVT
 unset_dont_use $slvt_cells
 foreach pattern $::env(DONT_USE_CELLS) {
