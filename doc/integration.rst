@@ -155,9 +155,10 @@ each rail only there.
 The requirement allows a static drop of 3% per rail in all. The block's
 drop was analysed with a feed point on its M9 straps for each bump of a
 rail, VDD and VSS each on a pitch of about 50 um, and with each memory
-counted at 3 mW. On signoff-06's database (release 1.0) the worst rail,
-VSS, drops 2.31% (16.2 mV) and VDD 1.87% (13.1 mV), so the top's grid and
-bumps may add at most 0.69% on VSS before the sum reaches 3%. A coarser bump pitch than 50 um raises the block's own share.
+counted at 3 mW. On signoff-07's database (release 1.1) the worst rail,
+VSS, drops 2.58% (18.1 mV) and VDD 1.92% (13.5 mV), so the top's grid and
+bumps may add at most 0.42% on VSS before the sum reaches 3% (release 1.0:
+2.31% and 0.69%). A coarser bump pitch than 50 um raises the block's own share.
 
 Timing at the top
 -----------------
@@ -196,7 +197,7 @@ shift-mode constraints only.
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-06's, from its
+by the top's timing. The clock insertion below is signoff-07's, from its
 clock report (which lists ``apb_clk`` without judging it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
@@ -216,14 +217,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 273 to 322
-     - 185 to 222
+     - 280 to 331
+     - 193 to 225
    * - ``rx_clk``
-     - 85 to 89
-     - 54 to 58
+     - 85 to 88
+     - 54 to 57
    * - ``apb_clk``
-     - 80 to 86
-     - 49 to 55
+     - 96 to 105
+     - 58 to 67
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,12 +366,13 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-06's views, as on signoff-05's, the abstract matches the GDS and the pin order, the
-model's lane arrivals lie within 1 ps of the block's, and at FF every TX lane
-meets the DAC's window with at least 17.9 ps. At SS the forwarded clocks are
-high for about 509 ps, so the DAC samples 38 ps late in the word, and every
-TX lane misses the DAC's hold side, worst by 16.4 ps from the block's
-earliest arrivals and by 10.6 ps on the model. This is open.
+On signoff-07's views (release 1.1), as on signoff-05's and signoff-06's,
+the abstract matches the GDS and the pin order, the model's lane arrivals lie
+within 1 ps of the block's, and at FF every TX lane meets the DAC's window
+with at least 17.4 ps. At SS the forwarded clocks are high for about 508 ps,
+so the DAC samples 37 ps late in the word, and every TX lane misses the
+DAC's hold side, worst by 15.4 ps from the block's earliest arrivals and by
+9.6 ps on the model (signoff-06: 16.4 and 10.6 ps). This is open.
 
 A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
 inputs, INVx6, INVx3) shortened the high time at SS to 494.5 ps on a routed
@@ -413,7 +415,7 @@ What the model does not cover
 * The SRAM macros have only a typical timing view, which serves at both
   corners. These figures rest on it and are estimates: the slack of every
   path into or out of a memory at SS and FF, the hold buffers on memory
-  inputs (3,755 of 7,160 in signoff-06), the memories' 119.8 mW of the
-  block's 134.6 mW, and the IR drop, which counts each memory at 3 mW.
+  inputs (4,097 of 7,493 at FF in signoff-07), the memories' share of the
+  block's 134.8 mW (119.8 of 134.6 mW in signoff-06), and the IR drop, which counts each memory at 3 mW.
 * The constraint files refer to registers inside the block. They serve for
   timing the netlist with the parasitics, not at the top with the model.

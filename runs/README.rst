@@ -159,3 +159,33 @@ stage builds the forwarded-clock chains.
      - 0
      - 61,138 cells
      - signoff-06.rst, release-1.0.rst
+   * - repeat-01
+     - release 1.0's flow again from a clean clone of 36764a7; the flow of 99fac7d three times (12, 12 and 8 threads)
+     - ECO shift pass (36764a7); detailed route (99fac7d)
+     - equal to signoff-06 at global route
+     - 0
+     - not judged
+     - 0
+     - 0 after routing
+     - -
+     - repeat-01.rst
+   * - signoff-07a
+     - make signoff of a clean clone of 99fac7d, 12 threads
+     - stopped in the ECO's shift pass: the one TIEHI net read 437 ps of slew
+     - +25.2 at global route
+     - 0
+     - 5.0 at FF at global route
+     - 0
+     - 0 after routing
+     - -
+     - signoff-07.rst
+   * - signoff-07
+     - make signoff of a clean clone of 266fea8, 12 threads, run once to its end
+     - GDS, views, sign-off run (SIGNOFF PASS), release run and own checks; release 1.1
+     - +2.0 (sign-off, TX lanes); worst core_clk +39.8
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +2.9, func +6.2)
+     - 0
+     - 0
+     - 61,539 cells
+     - signoff-07.rst, release-1.1.rst

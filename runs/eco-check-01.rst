@@ -1,0 +1,54 @@
+eco-check-01: the ECO check on signoff-06's database
+=====================================================
+
+Since 99fac7d the ECO's check of its routed result (``flow/scripts/eco_check.tcl``,
+the last two steps of the ``eco`` stage) fails the stage, and with it the
+flow, when a setup or hold worst slack is negative at SS or FF, or when any
+pin misses its slew or capacitance limit, in the mode it checks. It also
+fails on a missing or empty database or SPEF, on a worst slack it cannot
+read, on a corner with no path, and on a line of the violator report that it
+cannot parse. It prints every figure it judges and writes them to
+``reports/6_final_<mode>_check.txt``. The TX lanes stay out of its func
+check, as in the ECO: with both corners in one session a forwarded clock's
+latency mixes them, so the TX skew report and the lane report judge the lanes
+one corner at a time.
+
+``make eco-check-test`` (``flow/checks/tests/eco_check.sh``) runs the check
+on the final database and on damaged copies, and fails if any outcome
+differs from the one expected. It ran on a copy of signoff-06's
+``6_final.odb`` and ``6_final.spef`` with the constraints of 36764a7, since
+the constraints of 99fac7d name registers that signoff-06's netlist lacks
+(with them the check stopped on FLW-0021, as it must). 4 threads, 679 s, exit
+status 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - exit
+     - outcome
+   * - signoff-06, func
+     - 0
+     - SS setup +12.1, hold +28.9 ps; FF setup +185.6, hold +8.2 ps; no slew or
+       capacitance miss: passed
+   * - signoff-06, shift
+     - 0
+     - SS +794.8 / +16.1 ps; FF +880.3 / +6.8 ps; no miss: passed
+   * - data cells of the worst SS setup path set to their weakest master
+     - 1
+     - ``func mode FAILED: slow setup -632.5 ps, slow slew 27 misses``
+   * - clock buffers before the capture register of the worst FF hold path
+       set to HB4xp67
+     - 1
+     - ``func mode FAILED: slow setup -70.2 ps, slow hold -312.9 ps, fast hold -171.6 ps``
+   * - SPEF missing
+     - 1
+     - ``func mode FAILED: missing .../no_spef/6_final.spef``
+   * - database missing
+     - 1
+     - ``func mode FAILED: missing .../no_odb/6_final.odb``
+
+The damaged copies change only masters, so the nets and the SPEF still
+apply; the damage script confirms each miss in its own session before it
+writes the copy. Outside the test, the check also failed when run with only
+the SS corner loaded (``stopped: corners slow instead of slow and fast``).
