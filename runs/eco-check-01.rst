@@ -52,3 +52,12 @@ The damaged copies change only masters, so the nets and the SPEF still
 apply; the damage script confirms each miss in its own session before it
 writes the copy. Outside the test, the check also failed when run with only
 the SS corner loaded (``stopped: corners slow instead of slow and fast``).
+
+On signoff-07's database (release 1.1), ``make eco-check-test`` (4 threads,
+after the release run) failed, and stays in as a listed miss: the check
+passed on the undamaged database (func 161 s, shift 118 s), but the setup
+damage set only two data cells of the worst SS path to weaker masters
+(``_62865_`` NAND2x1 to NAND2xp33, ``_62898_`` AND3x2 to AND3x1), which left
++23.7 ps of the +34.4 ps, so the damage script stopped with "no setup miss"
+and no damaged copy was checked. The damage needs to reach a miss on a
+database with more setup slack; the check itself was not at fault here.

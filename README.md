@@ -29,7 +29,8 @@ sign-off step gave **SIGNOFF PASS** (28 checks, 3,449 s), and of the own
 checks all but the integration check passed, so `make signoff` ends with
 "8 passed, 1 failed" and a non-zero exit status. The release run,
 `signoff run signoff/bwf.toml --release` on the same database, gave
-a result that runs/release-1.1.rst records once the run ends. Later commits
+**SIGNOFF PASS** (29 checks, 5,950 s, record 20 of 20)
+([runs/release-1.1.rst](runs/release-1.1.rst)). Later commits
 change only records and documents.
 
 **Release 1.0** (tag v1.0, 36764a7) stays as it was. Its database came from
@@ -134,7 +135,9 @@ passed all 5 steps in 22 minutes 5 seconds (bench, mutants and coverage
 1,325 s, flow to global placement 613 s, early sign-off 152 s). 266fea8
 changes only the placement stage, which `make ci` does not reach. A clean
 clone of f14fc11 took 18 minutes 9 seconds beside the release run of 1.0;
-on an idle machine a clean clone of 5a8a312 took 17 minutes 33 seconds. The
+on an idle machine a clean clone of 5a8a312 took 17 minutes 33 seconds. A
+clean clone of f1a61dd (the records of signoff-07 on 266fea8) with an empty
+HOME passed 5 of 5 in 1,281 s, beside the release run of 1.1. The
 mutants check, most of it one compile on one core, sets the time.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
