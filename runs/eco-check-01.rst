@@ -61,3 +61,26 @@ damage set only two data cells of the worst SS path to weaker masters
 +23.7 ps of the +34.4 ps, so the damage script stopped with "no setup miss"
 and no damaged copy was checked. The damage needs to reach a miss on a
 database with more setup slack; the check itself was not at fault here.
+
+The damage then became stronger, and the test passed on both databases.
+The damage now also delays the launch: the run of buffers next to the launch
+register on the launch clock path, where the capture clock does not pass,
+goes to HB4xp67. The damage goes on to the next worst of the 50 worst
+endpoints, skipping paths found to have nothing left to damage, for up to ten
+rounds, until setup misses.
+
+- On signoff-07's database, in /work/rel2's checkout of 266fea8 with the new
+  damage script (``make eco-check-test THREADS=4``, 636 s, exit status 0):
+  - Good func and shift both passed.
+  - The setup damage reached −402.4 ps after seven rounds (the first left
+    +9.9 ps) and was caught: ``func mode FAILED: slow setup -402.4 ps, slow
+    hold -275.3 ps, slow slew 44 misses, ...``.
+  - The hold damage (nine capture clock buffers, FF hold −593.8 ps) was
+    caught.
+  - A missing SPEF and a missing database were each caught.
+- On signoff-06's database (595 s, exit status 0), the test ran with the
+  constraints of 36764a7 and a version of the script one change earlier.
+  Its first round is the same code as the final one, and there the first
+  round already missed: 6 data cells and 9 launch clock buffers took setup to
+  −1,813.0 ps, and the check caught it. The hold, missing-SPEF and
+  missing-database cases were caught as before.

@@ -152,9 +152,7 @@ Open
   +8.2), IR drop on VSS 2.58% (was 2.31%). No run examined why.
 * The memories have only a typical timing view, so their paths, the hold
   buffers on their inputs, their power and the IR drop are estimates.
-* ``make eco-check-test`` on this database failed, a listed miss: the check
-  passed on the undamaged database in both modes, but the setup damage
-  (the worst SS path's data cells set to their weakest master) moved two
-  cells and left +23.7 ps of the +34.4 ps, so no damaged copy was made and the
-  test stopped. On signoff-06's database the same test passed
-  (eco-check-01.rst). The damage is too weak for a path with this much slack.
+* ``make eco-check-test`` on this database first failed, because its setup
+  damage left +23.7 ps. Once the damage also delayed the launch clock and
+  went on over further paths, the test passed (eco-check-01.rst): the check
+  caught each damaged copy.

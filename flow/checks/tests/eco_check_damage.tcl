@@ -112,33 +112,81 @@ proc worst_path {corner side} {
   return [lindex $ends 0]
 }
 
-# Setup: the data path cells after the launch register, or after the input port
-set end [worst_path slow max]
-set pins [ordered_pins [$end path] [$end pin]]
-set first 0
-for { set i 0 } { $i < [llength $pins] } { incr i } {
-  set pin [lindex $pins $i]
-  set inst [pin_inst $pin]
-  if { $inst != "NULL" && [get_property $pin direction] == "output" && [[$inst getMaster] isSequential] } {
-    set first [expr { $i + 1 }]
-  }
-}
+# Setup: the data path cells after the launch register, or after the input port, go to their weakest
+# twin, and the run of buffers next to the launch register on the launch clock path, where the capture
+# clock path does not pass, goes to a hold buffer. A short path can have more slack than that takes
+# (signoff-07: +34.4 to +9.9 ps), so the damage goes on to the next worst path that still has such a
+# cell, up to ten rounds.
 set before [sta::worst_slack -corner slow -max]
+set after $before
 set moved {}
-foreach pin [lrange $pins $first end] {
-  set inst [pin_inst $pin]
-  if { $inst == "NULL" || [get_property $pin direction] != "output" || [[$inst getMaster] isSequential] } {
-    continue
+set exhausted {}
+for { set round 1 } { $round <= 10 && $after >= 0 } { incr round } {
+  # The worst of the 50 worst endpoints whose path has not been found to have nothing left to damage;
+  # path objects are read afresh each round, since a change leaves them stale
+  set end NULL
+  foreach candidate [find_timing_paths -corner slow -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+    if { [get_full_name [$candidate pin]] ni $exhausted } {
+      set end $candidate
+      break
+    }
   }
-  set twin [weakest_twin [$inst getMaster]]
-  if { $twin != "NULL" } {
+  if { $end == "NULL" } {
+    break
+  }
+  set pins [ordered_pins [$end path] [$end pin]]
+  # The capture clock's cells, read before any change, since a change leaves the path object stale
+  set capture_insts {}
+  foreach pin [ordered_clock_pins [$end target_clk_path]] {
+    lappend capture_insts [pin_inst $pin]
+  }
+  set first 0
+  for { set i 0 } { $i < [llength $pins] } { incr i } {
+    set pin [lindex $pins $i]
+    set inst [pin_inst $pin]
+    if { $inst != "NULL" && [get_property $pin direction] == "output" && [[$inst getMaster] isSequential] } {
+      set first [expr { $i + 1 }]
+    }
+  }
+  set cells 0
+  foreach pin [lrange $pins $first end] {
+    set inst [pin_inst $pin]
+    if { $inst == "NULL" || [get_property $pin direction] != "output" || [[$inst getMaster] isSequential] } {
+      continue
+    }
+    set twin [weakest_twin [$inst getMaster]]
+    if { $twin != "NULL" } {
+      lappend moved $inst [$inst getMaster]
+      swap $inst $twin
+      incr cells
+    }
+  }
+  set delayed 0
+  foreach pin [lreverse [lrange $pins 0 [expr { $first - 2 }]]] {
+    set inst [pin_inst $pin]
+    if { $inst == "NULL" || [get_property $pin direction] != "output" } {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    if { ![string match BUF* $name] || $inst in $capture_insts } {
+      break
+    }
+    regexp {_(ASAP7_75t_[A-Z]+)$} $name -> vt
+    set hold_buffer [[ord::get_db] findMaster HB4xp67_$vt]
+    if { $hold_buffer == "NULL" } {
+      set hold_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+    }
     lappend moved $inst [$inst getMaster]
-    swap $inst $twin
+    swap $inst $hold_buffer
+    incr delayed
+  }
+  set after [sta::worst_slack -corner slow -max]
+  puts [format "setup damage: round %d, %d data cells and %d launch clock buffers, slow setup worst slack %+.1f ps, was %+.1f ps" \
+    $round $cells $delayed $after $before]
+  if { $cells + $delayed == 0 } {
+    lappend exhausted [get_full_name [lindex $pins end]]
   }
 }
-set after [sta::worst_slack -corner slow -max]
-puts [format "setup damage: %d cells, slow setup worst slack %+.1f ps, was %+.1f ps" \
-  [expr { [llength $moved] / 2 }] $after $before]
 if { [llength $moved] == 0 || $after >= 0 } {
   puts "setup damage: no setup miss"
   exit 1
@@ -146,8 +194,8 @@ if { [llength $moved] == 0 || $after >= 0 } {
 write_db $::env(SETUP_ODB)
 
 # Undo the setup damage before the hold damage
-foreach {inst master} $moved {
-  $inst swapMaster $master
+for { set i [expr { [llength $moved] - 2 }] } { $i >= 0 } { incr i -2 } {
+  [lindex $moved $i] swapMaster [lindex $moved [expr { $i + 1 }]]
 }
 set undone [sta::worst_slack -corner slow -max]
 if { abs($undone - $before) > 0.05 } {
