@@ -30,8 +30,8 @@ checks all but the integration check passed, so `make signoff` ends with
 "8 passed, 1 failed" and a non-zero exit status. The release run,
 `signoff run signoff/bwf.toml --release` on the same database, gave
 **SIGNOFF PASS** (29 checks, 5,950 s, record 20 of 20)
-([runs/release-1.1.rst](runs/release-1.1.rst)). Later commits
-change only records and documents.
+([runs/release-1.1.rst](runs/release-1.1.rst)). Later commits change only records, documents and the ECO check's
+negative test.
 
 **Release 1.0** (tag v1.0, 36764a7) stays as it was. Its database came from
 a continued run: signoff-06 stopped in the ECO at bd2a8f8 and went on in the
