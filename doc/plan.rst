@@ -137,7 +137,7 @@ Clocks and resets
    * - ``apb_clk``
      - north pin
      - 10 ns
-     -
+     - insertion matched to the mean ``core_clk`` arrival at SS
    * - ``scan_clk`` (mode ``shift``)
      - the three clock ports
      - 10 ns
@@ -158,7 +158,13 @@ its domain takes part in, so ``core_rst_n`` is synchronized into all three
 domains, ``rx_rst_n`` into rx and core, and ``apb_rst_n`` into apb and core.
 
 Full scan uses ``SDFHx*`` flops in sixteen chains, each within one clock
-domain and never ending on a synchronizer's first stage. Clock gates are
+domain and never ending on a synchronizer's first stage. The chains are
+stitched by place when the flops are first placed, and ordered again once the
+clock tree exists: each domain's flops are taken in a depth-first walk of its
+tree, nearest branch first, and by nearest neighbour within a leaf, and the
+walk is cut into the chains' former lengths. Consecutive flops then share a
+leaf wherever the chain's length allows, so a shift path sees almost no clock
+skew and needs no hold delay. Clock gates are
 ``ICGx1`` cells behind ``bwf_clock_gate``, on the weight registers, the fold
 engine, the calibration unit, the register file and the matrix. The TX lane
 registers are not gated.
@@ -172,10 +178,30 @@ a tree of their own and pads every other branch to the slowest gated branch,
 so a gate over registers spread across the die would set the insertion delay
 of the whole clock. Tree buffers are SLVT ``BUFx12`` and ``BUFx8``, with leaf
 clusters of 30 registers within 80 um. The memories are taken off the clock
-while the tree is built and each is then clocked by its own copy of the
-nearest leaf buffer, placed beside that buffer and fed from its input, so it
-is clocked with that leaf's registers. The measured trees are recorded in the
-run records.
+while the tree is built and each is then clocked by its own copy of a tree
+buffer, placed beside that buffer and fed from its input. The memory's view
+asks 50 ps of hold on every input at every corner, and its write data come
+straight from registers, so a memory clocked with its registers needs about
+three hold buffers on each input. Once the tree is timed, each copy therefore
+moves to the tree buffer whose input arrival brings the memory's worst input
+hold slack at FF to 10 ps, as far as the memory's input setup slack at SS
+keeps 65 ps and the hold slack of its read paths keeps 20 ps. The codebook
+and pilot memories have over 400 ps of input setup slack and move freely. The
+weight banks keep only 90 to 230 ps, their write data come through the row
+buffer's select logic, and their short and long input paths leave some hold
+buffers that no clock arrival removes.
+
+In scan shift the one test clock drives all three trees. The ``apb_clk`` tree
+alone is about 100 ps deep at SS against about 300 ps for ``core_clk``, so
+every path from the APB side into the core, and every APB output against the
+test clock's mean arrival, would need 150 to 200 ps of hold delay. A chain of
+``BUFx2`` cells at the ``apb_clk`` port brings the mean ``apb_clk`` arrival to
+the mean ``core_clk`` arrival at SS. The APB port budgets are stated against
+the mean ``apb_clk`` arrival and follow it, and ``apb_clk`` has no insertion
+target. ``rx_clk`` keeps its short tree, since its capture window at the
+``rx_data`` pins is stated against the pin and its hold side leaves about
+120 ps at SS. The paths from the RX FIFO into the core therefore keep their
+shift-mode hold buffers. The measured trees are recorded in the run records.
 
 TX timing
 ---------

@@ -26,7 +26,18 @@ MACRO_CLOCK_PIN = clk
 # while their inputs had at least 120 ps of setup slack at SS and their outputs 149 ps of hold
 # slack at FF (signoff-03).
 MEMORY_CLOCK_LEVELS = 2
-MEMORY_CLOCK_RADIUS = 60
+MEMORY_CLOCK_RADIUS = 100
+# Once the tree is timed, each memory's copy moves to the tap that brings its worst input hold slack
+# at FF to MEMORY_HOLD_TARGET_PS, as far as its input setup slack at SS keeps MEMORY_SETUP_FLOOR_PS
+# and the hold of its read paths keeps MEMORY_READ_HOLD_FLOOR_PS.
+MEMORY_HOLD_TARGET_PS = 10
+MEMORY_SETUP_FLOOR_PS = 65
+MEMORY_READ_HOLD_FLOOR_PS = 20
+
+# Clocks delayed at their port to the reference clock's mean insertion at SS
+CLOCK_DELAY_PORTS = apb_clk
+CLOCK_DELAY_REFERENCE = core_clk
+CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 
 # Clock leaves over this slew at SS on the placement estimate are split into groups of at most
 # this span (um), to keep the clock pins under the limit at TT once routed

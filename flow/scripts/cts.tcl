@@ -1,6 +1,7 @@
 # Clock tree, forwarded clocks and repair at both corners
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/forward.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 load_stage 4_place.odb
 set block [ord::get_db_block]
@@ -123,6 +124,9 @@ foreach pair $macro_pins {
     [[$iterm getInst] getName] [$tap getName] $raised [$leaf getName] [expr {$tap_distance / double($dbu)}] \
     [expr {$distance / double($dbu)}]]
 }
+
+# Order the scan chains along the tree
+order_scan_chains
 
 # Make every lane path alike and keep repair off it
 # Each lane is its register, an inverter after QN and the output buffer. Repair must neither resize
@@ -260,6 +264,14 @@ foreach round {1 2} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Bring the register clock to the core clock's insertion
+# In scan shift one test clock reaches every tree, and the register tree's short insertion left the
+# paths between it and the core clock with over 150 ps of hold to buffer.
+foreach port $::env(CLOCK_DELAY_PORTS) {
+  delay_clock_port $port $::env(CLOCK_DELAY_REFERENCE) $::env(CLOCK_DELAY_CELL) slow
+}
+
 report_corners cts_before_repair
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 \
   > $reports/cts_before_repair_hold.rpt
@@ -269,6 +281,18 @@ leave_out_lanes
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+
+# Clock each memory early enough for its input hold
+set macros {}
+foreach pair $macro_pins {
+  lappend macros [[[lindex $pair 0] getInst] getName]
+}
+retime_memory_clocks $macros [$block findNet [lindex $macro_pins 0 1]] [expr {round($::env(MEMORY_CLOCK_RADIUS) * $dbu)}] \
+  $::env(MEMORY_HOLD_TARGET_PS) $::env(MEMORY_SETUP_FLOOR_PS) $::env(MEMORY_READ_HOLD_FLOOR_PS) 4
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
 # Legalize

@@ -402,3 +402,184 @@ proc repair_clock_leaves {target span limit} {
   puts "Clock leaves: $repaired nets over $target ps, $copies buffer copies added"
   return $repaired
 }
+
+# Return a memory's worst input setup and hold slack and the worst hold slack of its read paths
+proc memory_slacks {macro} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+    if { [get_property $pin name] == $::env(MACRO_CLOCK_PIN) } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { $slack != "" && abs($slack) < 1e20 } {
+      set setup [expr {min($setup, $slack)}]
+    }
+    set slack [get_property $pin slack_min]
+    if { $slack != "" && abs($slack) < 1e20 } {
+      set hold [expr {min($hold, $slack)}]
+    }
+  }
+  set read_hold 1e30
+  set path [lindex [find_timing_paths -path_delay min -from [get_cells $macro]] 0]
+  if { $path != "" && [get_property $path slack] != "" } {
+    set read_hold [get_property $path slack]
+  }
+  return [list $setup $hold $read_hold]
+}
+
+# Move each memory's clock copy along its tree until the memory's inputs meet hold without buffers
+# A memory moves earlier only while its input setup at the slow corner and the hold of its read
+# paths keep the floors given, and later where its input setup is under its floor. The copy keeps
+# the delay measured from its tap's input to the memory, and the choice is timed again each round.
+proc retime_memory_clocks {macros root_net radius hold_target setup_floor read_hold_floor rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect taps, the tree's buffers that drive no memory
+  set taps {}
+  dict for {name entry} [clock_tree_buffers $root_net] {
+    set inst [lindex $entry 0]
+    set output [[$inst findITerm Y] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
+    set drives_memory 0
+    foreach iterm [$output getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set drives_memory 1
+      }
+    }
+    if { !$drives_memory } {
+      lappend taps $inst
+    }
+  }
+
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+
+    # Choose every move on one timing, then make them all
+    set moves {}
+    foreach macro $macros {
+      set clock_iterm [[$block findInst $macro] findITerm $::env(MACRO_CLOCK_PIN)]
+      set copy [[driver_iterm [$clock_iterm getNet]] getInst]
+      set clock_pin [sta::find_pin [$clock_iterm getName]]
+      set late [get_property $clock_pin arrival_max_rise]
+      set early [get_property $clock_pin arrival_min_rise]
+      set delay [expr {$late - [get_property [sta::find_pin [$copy getName]/A] arrival_max_rise]}]
+      lassign [memory_slacks $macro] setup hold read_hold
+      set ratio [expr {$late / $early}]
+
+      # Choose how far to move, in slow corner time
+      set shift [expr {max(0.0, $hold_target - $hold) * $ratio}]
+      set shift [expr {min($shift, $setup - $setup_floor, ($read_hold - $read_hold_floor) * $ratio)}]
+      if { abs($shift) < 5.0 } {
+        continue
+      }
+      set target [expr {$late - $shift}]
+
+      # Pick the tap whose input arrival plus the copy's delay lands nearest the target
+      lassign [iterm_center $clock_iterm] x y
+      set best "NULL"
+      set best_cost 0
+      foreach tap $taps {
+        lassign [iterm_center [$tap findITerm Y]] tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if { $distance > $radius } {
+          continue
+        }
+        set arrival [get_property [sta::find_pin [$tap getName]/A] arrival_max_rise]
+        if { $arrival == "" } {
+          continue
+        }
+        set cost [expr {abs($arrival + $delay - $target) + 0.05 * $distance / $dbu}]
+        if { $best == "NULL" || $cost < $best_cost } {
+          set best $tap
+          set best_cost $cost
+        }
+      }
+      if { $best == "NULL" || [[$best findITerm A] getNet] == [[$copy findITerm A] getNet] } {
+        continue
+      }
+      lappend moves [list $copy $best]
+      puts [format "Memory clocks: round %d, %s at %.1f ps (setup %.1f, hold %.1f, read hold %.1f), to %.1f ps on the input of %s" \
+        $round $macro $late $setup $hold $read_hold $target [$best getName]]
+    }
+    if { [llength $moves] == 0 } {
+      break
+    }
+    foreach move $moves {
+      lassign $move copy best
+      [$copy findITerm A] disconnect
+      [$copy findITerm A] connect [[$best findITerm A] getNet]
+      lassign [$best getLocation] tap_x tap_y
+      $copy setLocation $tap_x $tap_y
+    }
+  }
+
+  # Report where each memory ends
+  estimate_parasitics -placement
+  foreach macro $macros {
+    set clock_pin [sta::find_pin $macro/$::env(MACRO_CLOCK_PIN)]
+    lassign [memory_slacks $macro] setup hold read_hold
+    puts [format "Memory clocks: %-28s clock %6.1f/%6.1f ps, input setup %6.1f, input hold %6.1f, read hold %6.1f" \
+      $macro [get_property $clock_pin arrival_max_rise] [get_property $clock_pin arrival_min_rise] $setup $hold $read_hold]
+  }
+}
+
+# Insert a buffer at a clock port, ahead of every load
+proc add_clock_stage {port_net master x y index} {
+  set block [ord::get_db_block]
+  set loads [$port_net getITerms]
+  set stage [odb::dbInst_create $block $master "[$port_net getName]_delay$index"]
+  set net [odb::dbNet_create $block "[$port_net getName]_delay${index}_net"]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$stage findITerm A] connect $port_net
+  [$stage findITerm Y] connect $net
+  $stage setLocation $x $y
+  $stage setPlacementStatus PLACED
+  return $stage
+}
+
+# Delay a clock at its port by a chain of buffers, until its registers' mean arrival at a corner
+# reaches that of a reference clock
+proc delay_clock_port {port reference master_name corner} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set start [mean_clock_arrival $port $corner]
+  set goal [mean_clock_arrival $reference $corner]
+
+  # Time two stages, then add what the gap needs at the second one's delay
+  # Every register of the clock moves with the arrival at the port's first load, so only that pin is timed.
+  set probe [sta::find_pin [[lindex [$port_net getITerms] 0] getName]]
+  set probe_start [get_property $probe arrival_max_rise]
+  set stages [add_clock_stage $port_net $master $x $y 1]
+  estimate_parasitics -placement
+  set first [expr {[get_property $probe arrival_max_rise] - $probe_start}]
+  lappend stages [add_clock_stage $port_net $master $x $y 2]
+  estimate_parasitics -placement
+  set step [expr {[get_property $probe arrival_max_rise] - $probe_start - $first}]
+  set count [expr {max(2, 2 + round(($goal - $start - $first - $step) / $step))}]
+  for {set index 3} {$index <= $count} {incr index} {
+    lappend stages [add_clock_stage $port_net $master $x $y $index]
+  }
+
+  # Connect supplies before the stages are held
+  global_connect
+  foreach stage $stages {
+    $stage setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  puts [format "Clock delay: %s from %.1f to %.1f ps at %s by %d stages of %s, %s at %.1f ps" \
+    $port $start [mean_clock_arrival $port $corner] $corner $count $master_name $reference $goal]
+}
