@@ -42,9 +42,11 @@ integration-check-test: $(LANE_REPORT_DIR)/lanes_fast.txt
 	  INTEGRATION_DIR=$(INTEGRATION_DIR) bash flow/checks/tests/integration_check.sh
 
 # Hold buffers by stage and path class, one session a mode and corner
+# The SPEF is the one beside the database, so a stage database without its own SPEF fails unless
+# REPORT_PARASITICS=placement asks for the estimate.
 .PHONY: hold-buffers
 hold-buffers:
 	@for mode in func shift; do for corner in $(CHECK_CORNERS); do \
 	  sdc=$$([ $$mode = shift ] && echo $(SDC_SHIFT) || echo $(SDC_FLOW)); \
-	  SDC_FILE=$$sdc CORNER=$$corner REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(RESULTS_DIR)/6_final.spef \
+	  SDC_FILE=$$sdc CORNER=$$corner REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(patsubst %.odb,%.spef,$(REPORT_ODB)) \
 	    $(OPENROAD) -threads $(THREADS) flow/checks/hold_buffers.tcl || exit 1; done; done

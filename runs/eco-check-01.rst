@@ -69,8 +69,10 @@ goes to HB4xp67. The damage goes on to the next worst of the 50 worst
 endpoints, skipping paths found to have nothing left to damage, for up to ten
 rounds, until setup misses.
 
-- On signoff-07's database, in /work/rel2's checkout of 266fea8 with the new
-  damage script (``make eco-check-test THREADS=4``, 636 s, exit status 0):
+- On signoff-07's database, in that run's own checkout of 266fea8 with the
+  new damage script (``make eco-check-test THREADS=4``, 636 s, exit status
+  0):
+
   - Good func and shift both passed.
   - The setup damage reached −402.4 ps after seven rounds (the first left
     +9.9 ps) and was caught: ``func mode FAILED: slow setup -402.4 ps, slow

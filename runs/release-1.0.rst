@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 hands the block to chip integration. Its database is
-signoff-06's (see signoff-06.rst): ``make signoff`` of a clean clone of
-bd2a8f8, continued in the same checkout at 3c4f41c, whose flow gives every
-figure. Later commits change only records, documents and signoff/pending.
+Release 1.0 (commit 36764a7) hands the block to chip integration. Its
+database is signoff-06's (see signoff-06.rst): ``make signoff`` of a clean
+clone of bd2a8f8, continued in the same checkout at 3c4f41c, whose flow gives
+every figure. Later commits change only records, documents and signoff/pending.
 
 What was run
 ------------

@@ -1,13 +1,13 @@
 Release 1.1
 ===========
 
-Release 1.1 hands the block to chip integration in place of release 1.0. Its
-database is signoff-07's (see signoff-07.rst): ``make signoff`` of a clean
-clone of 266fea8 with an empty build folder, run once from start to end with
-no stop and no change in its checkout. Later commits change only records,
+Release 1.1 (commit cf3e12a) hands the block to chip integration in place of
+release 1.0. Its database is signoff-07's (see signoff-07.rst): ``make
+signoff`` of a clean clone of 266fea8 with an empty build folder, run once
+from start to end with no stop and no change in its checkout. Later commits change only records,
 documents, signoff/pending and the ECO check's negative test.
 
-Release 1.0 (tag v1.0, 36764a7) is left as it was. Its database came from a
+Release 1.0 (commit 36764a7) is left as it was. Its database came from a
 continued run (signoff-06), and a clean rebuild of 36764a7 on another machine
 of the same kind missed setup at SS by 0.2 ps (SIGNOFF FAIL, slack 44 of 45
 items). runs/repeat-01.rst gives why two runs of one flow differed.

@@ -53,8 +53,10 @@ goals. The run renewed runs/signoff.csv. ``make signoff`` itself ended with
 integration check, which signoff/pending lists.
 
 Worst slack of the sign-off run, every path group, against signoff-06 and
-the clean rebuild of 36764a7 that the release-1.0 issue reports (figures the
-issue does not give are left blank):
+the clean rebuild of 36764a7 on another machine of the same kind. That
+rebuild missed setup at SS, and a database that a clean clone rebuilds with
+SIGNOFF PASS was the goal of release 1.1. Figures not known from the rebuild
+are left blank:
 
 .. list-table::
    :header-rows: 1

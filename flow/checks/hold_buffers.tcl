@@ -767,6 +767,193 @@ foreach class {memory scan register crossing input output} {
 }
 puts "now: the routed timing as it is; no_skew: each capture clock as early as its launch, where it is later"
 
+# Name the clock port at the root of a clock pin's tree
+proc tree_of {iterm} {
+  if { $iterm == "NULL" } {
+    return "-"
+  }
+  set net [$::block findNet [lindex [clock_nets $iterm] 0]]
+  if { $net == "NULL" || [llength [$net getBTerms]] == 0 } {
+    return "-"
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc launch_clock_pin {record} {
+  set pin [sta::find_pin [dict get $record launch]]
+  if { $pin == "NULL" || $pin == "" || [$pin is_top_level_port] } {
+    return "NULL"
+  }
+  return [clock_pin [[sta::sta_to_db_pin $pin] getInst]]
+}
+
+proc worst {values} {
+  return [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "-"}]
+}
+
+# Count the buffers of a class by a key of the sink each was given to
+proc buffers_by {class key_command} {
+  set counts [dict create]
+  dict for {name sink} $::chosen_sink {
+    if { [dict get $::class_of $name] == $class } {
+      dict incr counts [{*}$key_command [dict get $::judged $sink]]
+    }
+  }
+  return $counts
+}
+
+# Clock arrival at flop and memory clock pins, by the port at the root of each tree
+# Pins the timer gives no arrival are counted apart, because a clock the mode stops leaves their
+# paths untimed.
+set tree_arrivals [dict create]
+set tree_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]] } {
+    continue
+  }
+  set iterm [clock_pin $inst]
+  if { $iterm == "NULL" } {
+    continue
+  }
+  set tree [tree_of $iterm]
+  dict incr tree_pins $tree
+  set arrival [clock_arrival [sta::find_pin [$iterm getName]]]
+  if { $arrival != "" } {
+    dict lappend tree_arrivals $tree $arrival
+  }
+}
+if { [dict size $tree_arrivals] == 0 } {
+  fail "no flop or memory clock pin has a clock arrival"
+}
+puts ""
+puts "Clock trees at $corner in $mode mode, arrival at flop and memory clock pins, ps"
+puts [format "%-10s %6s %7s %8s %8s %8s" tree pins untimed mean earliest latest]
+foreach tree [lsort [dict keys $tree_pins]] {
+  set arrivals [expr {[dict exists $tree_arrivals $tree] ? [dict get $tree_arrivals $tree] : {}}]
+  set untimed [expr {[dict get $tree_pins $tree] - [llength $arrivals]}]
+  if { [llength $arrivals] == 0 } {
+    puts [format "%-10s %6d %7d %8s %8s %8s" $tree [dict get $tree_pins $tree] $untimed - - -]
+    continue
+  }
+  puts [format "%-10s %6d %7d %8.1f %8.1f %8.1f" $tree [dict get $tree_pins $tree] $untimed [mean $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "Untimed pins have no clock arrival in this mode. The tree is named by its clock port, - where none is found."
+
+# Split the crossing class by launch and capture tree
+proc tree_pair {record} {
+  set capture [clock_pin [$::block findInst [dict get $record end]]]
+  return "[tree_of [launch_clock_pin $record]] [tree_of $capture]"
+}
+set crossing_rows [dict create]
+dict for {name record} $judged {
+  if { [dict get $record class] == "crossing" } {
+    dict lappend crossing_rows [tree_pair $record] $record
+  }
+}
+if { [dict size $crossing_rows] > 0 } {
+  set crossing_buffers [buffers_by crossing tree_pair]
+  puts ""
+  puts "Crossing sinks by launch and capture tree, ps"
+  puts [format "%-10s %-10s %6s %8s %9s %9s %8s %10s" launch capture sinks buffers mean_skew max_skew slack unbuffered]
+  foreach pair [lsort [dict keys $crossing_rows]] {
+    set records [dict get $crossing_rows $pair]
+    set skews [lmap record $records {dict get $record skew}]
+    set skews [lsearch -all -inline -not -exact $skews ""]
+    puts [format "%-10s %-10s %6d %8d %9s %9s %8s %10s" {*}$pair [llength $records] [value $crossing_buffers $pair] \
+      [expr {[llength $skews] ? [format %.1f [mean $skews]] : "-"}] \
+      [expr {[llength $skews] ? [format %.1f [tcl::mathfunc::max {*}$skews]] : "-"}] \
+      [worst [lmap record $records {dict get $record slack}]] \
+      [worst [lmap record $records {dict get $record unbuffered}]]]
+  }
+  puts "Buffers are counted by the sink each was given to; slack and unbuffered are the worst of the pair."
+}
+
+# Tabulate the input and output class by port bus
+proc port_bus {record} {
+  set port [expr {[dict get $record class] == "input" ? [dict get $record launch] : [dict get $record name]}]
+  regsub {\[[0-9]+\]$} $port {} bus
+  return $bus
+}
+set port_rows [dict create]
+dict for {name record} $judged {
+  if { [dict get $record class] in {input output} } {
+    dict lappend port_rows [list [dict get $record class] [port_bus $record]] $record
+  }
+}
+if { [dict size $port_rows] > 0 } {
+  set port_buffers [dict create]
+  foreach class {input output} {
+    dict for {bus number} [buffers_by $class port_bus] {
+      dict set port_buffers [list $class $bus] $number
+    }
+  }
+  puts ""
+  puts "Input and output sinks by port, ps"
+  puts [format "%-7s %-22s %6s %8s %8s %10s" class port sinks buffers slack unbuffered]
+  foreach key [lsort -index 0 [lsort -index 1 [dict keys $port_rows]]] {
+    set records [dict get $port_rows $key]
+    puts [format "%-7s %-22s %6d %8d %8s %10s" {*}$key [llength $records] [value $port_buffers $key] \
+      [worst [lmap record $records {dict get $record slack}]] \
+      [worst [lmap record $records {dict get $record unbuffered}]]]
+  }
+  puts "Input sinks are grouped by the launching port, output sinks by the port they reach."
+}
+
+# Give each memory's hold buffers and worst hold slack by input group
+# Every memory is listed, also those whose inputs carry no hold buffer in this mode.
+set input_groups {address {addr_in*} data {wd_in*} enable {we_in ce_in}}
+proc input_group {pin_name} {
+  foreach {group patterns} $::input_groups {
+    foreach pattern $patterns {
+      if { [string match $pattern $pin_name] } {
+        return $group
+      }
+    }
+  }
+  return ""
+}
+proc memory_group {record} {
+  regexp {[^/]+$} [dict get $record name] pin_name
+  return [list [dict get $record end] [input_group $pin_name]]
+}
+set group_buffers [buffers_by memory memory_group]
+puts ""
+puts "Memory inputs by group, hold buffers and worst hold slack, ps"
+puts [format "%-28s %8s %8s %8s %8s %8s %8s" memory addr_buf addr_hold data_buf data_hold en_buf en_hold]
+set memories {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend memories [$inst getName]
+  }
+}
+if { [llength $memories] == 0 } {
+  fail "no memory found in $::env(REPORT_ODB)"
+}
+foreach memory [lsort $memories] {
+  set line [format "%-28s" $memory]
+  foreach {group patterns} $input_groups {
+    set slacks {}
+    set pin_count 0
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $memory/$pattern] {
+        incr pin_count
+        set slack [get_property $pin slack_min]
+        if { $slack != "" && abs($slack) < 1e20 } {
+          lappend slacks $slack
+        }
+      }
+    }
+    if { $pin_count == 0 } {
+      fail "memory $memory has no $group pins ($patterns)"
+    }
+    append line [format " %8d %8s" [value $group_buffers [list $memory $group]] [worst $slacks]]
+  }
+  puts $line
+}
+puts "Buffers are the memory class buffers given to a pin of the group; hold is the worst hold slack of its pins."
+
 # Write one line a buffer for comparison across corners and modes
 if { [info exists ::env(HOLD_BUFFER_TABLE)] && $::env(HOLD_BUFFER_TABLE) != "" } {
   set table [open $::env(HOLD_BUFFER_TABLE) w]

@@ -20,9 +20,10 @@ and what the top needs to close around the block is in
 
 ## Status
 
-**Release 1.1** is the database of signoff-07: `make signoff THREADS=12
-SIGNOFF_RUN_ARGS="--record -j 12"` of a clean clone of 266fea8 with an empty
-build folder, run once from start to end with no stop and no change
+**Release 1.1** is commit cf3e12a. Its database is signoff-07: `make
+signoff THREADS=12 SIGNOFF_RUN_ARGS="--record -j 12"` of a clean clone of
+266fea8 with an empty build folder, run once from start to end with no stop
+and no change
 ([runs/signoff-07.rst](runs/signoff-07.rst)). This is what a clean checkout
 of 266fea8 gives on this machine: the flow step passed in 5,592 s, its
 sign-off step gave **SIGNOFF PASS** (28 checks, 3,449 s), and of the own
@@ -33,7 +34,7 @@ checks all but the integration check passed, so `make signoff` ends with
 ([runs/release-1.1.rst](runs/release-1.1.rst)). Later commits change only records, documents and the ECO check's
 negative test.
 
-**Release 1.0** (tag v1.0, 36764a7) stays as it was. Its database came from
+**Release 1.0** (commit 36764a7) stays as it was. Its database came from
 a continued run: signoff-06 stopped in the ECO at bd2a8f8 and went on in the
 same checkout at 3c4f41c. A clean rebuild of 36764a7 on another machine of
 the same kind gave SIGNOFF FAIL: setup at SS missed by 0.2 ps on
@@ -120,7 +121,7 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
 | `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation; the four-state reset test; the scan shift through every chain |
 | `make lane-report integration-check` | each TX lane against its forwarded clock and each RX lane's margin at SS and FF; the views timed with the DAC and ADC black boxes, and the abstract checked against the GDS and pin order |
-| `make hold-buffers` | hold buffers by stage and path class, per mode and corner |
+| `make hold-buffers` | hold buffers by stage and path class, per mode and corner, with each memory's input groups ([Hold buffers by path class](runs/hold-01.rst)); a stage database needs `REPORT_PARASITICS=placement` |
 | `make design-report-test four-state-test scan-shift-test skew-report-test floorplan-check-test lane-report-test integration-check-test eco-check-test` | each own check on a damaged input, where it must fail |
 | `make cone-report` | setup slack at SS of the register-write cone at placement, after the tree and at global route (`CONE_RESULTS`, `CONE_OUT`) |
 | `bash tests/columns3/run.sh` | the three-column build against its schedule |
