@@ -101,13 +101,17 @@ route: global_route
 # A shift pass repairs hold in scan shift, a functional pass repairs slew, setup and hold, and a hold
 # pass repairs the functional hold misses that the functional pass's own changes left, each on
 # parasitics extracted from the database before it, and both modes are reported on the result.
+# A last shift pass repairs what the shift pass's own estimate and the functional passes moved: in
+# the first run of 677967c a reset input's removal check in shift read -0.9 ps at FF at the end.
 ECO_STEPS = \
   EXTRACT_ODB=6_3_fill.odb EXTRACT_SPEF=6_3_fill.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=6_3_fill ECO_OUTPUT=6_4_shift OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_4_shift.odb EXTRACT_SPEF=6_4_shift.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_4_shift ECO_OUTPUT=6_5_func OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_5_func.odb EXTRACT_SPEF=6_5_func.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_5_func ECO_OUTPUT=6_final OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
+  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=6_5_func ECO_OUTPUT=6_6_hold OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
+  EXTRACT_ODB=6_6_hold.odb EXTRACT_SPEF=6_6_hold.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+  ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=6_6_hold ECO_OUTPUT=6_final OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
   EXTRACT_ODB=6_final.odb EXTRACT_SPEF=6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl

@@ -187,3 +187,93 @@ Second review
        reset. ``rx_rst_n`` keeps 20 ns (interface, section Resets).
      - four-state test of the RTL, the synthesized and the final netlist at
        the specified minima; the bench's core and APB reset runs at 40 ns
+
+Review of the clock and scan order change
+-----------------------------------------
+
+The change of release 1.2 to the clock and scan structure (scan chains ordered
+along the tree, memory clocks moved to earlier taps, ``apb_clk`` delayed to
+the ``core_clk`` insertion) was reviewed by one reviewer who had only the
+requirements and the changed sections of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A chain still changes leaf at least once in 30 flops and at each cut.
+       Where the later leaf is clocked after the earlier one, the shift path
+       fails hold at FF, so "needs no hold delay" holds only within a leaf.
+     - moderate
+     - The plan now says that the links across leaves keep shift hold repair
+       at the tree stage, global route and the ECO.
+     - shift hold at SS, TT and FF in the sign-off run (signoff-08); hold
+       buffers on scan inputs by stage (hold record, release 1.2)
+   * - C2
+     - A cut can end a chain on a synchronizer's first stage, and a walk that
+       counts the reset synchronizers (which cannot be scan flops) shifts
+       every cut.
+     - moderate
+     - The walk takes only the flops traced on the chains, which are all
+       scan flops. Where a cut would end a chain on a first stage, the last
+       flop of the piece that is not one is moved to the end, as at
+       stitching.
+     - ``crossings`` in the sign-off run; ``make scan-shift`` on the final
+       netlist (signoff-08)
+   * - C3
+     - Chain ends fall anywhere in the die, so scan ports can get long nets.
+     - minor
+     - Pieces of equal length go to the chain whose ports are nearest.
+     - scan input wire length in the tree stage log; shift setup in the
+       sign-off run
+   * - C4
+     - With ``scan_en`` held at 1 no path crosses between the trees, so the
+       ``apb_clk`` delay and the RX FIFO's shift hold buffers serve paths that
+       shift mode should not time.
+     - moderate
+     - None. Sign-off's shift mode holds ``scan_en`` at 1 and still times the
+       functional inputs of the scan flops, whose hold arc has no condition
+       on SE, so those paths stay checked and no hold path is made false.
+     - hold buffer report on the sign-off shift constraints, crossing sinks by
+       tree (hold record, release 1.1 and 1.2)
+   * - C5
+     - Matching the means at SS does not match FF, and paths from the core
+       into the APB side, which had about 180 ps of hold slack, lose it.
+     - moderate
+     - The match is judged at both corners in the run record, and hold repair
+       covers both directions.
+     - ``apb_clk`` and ``core_clk`` arrivals at SS and FF and crossing sinks by
+       direction (hold record, release 1.2)
+   * - C6
+     - The match assumes that the test clock reaches the three clock ports at
+       the same time, and no skew between them is stated.
+     - moderate
+     - The integration notes state the skew allowed between the three clock
+       ports in scan shift.
+     - integration notes, section Scan
+   * - C7
+     - The APB budgets count from the mean ``apb_clk`` arrival, so the added
+       insertion delays the APB outputs at the pins.
+     - moderate
+     - None in the constraints, since the locked budgets count from the
+       registers' mean arrival. The timing views are measured from the pins
+       and the integration notes give the new ``apb_clk`` insertion.
+     - integration notes, section Clock insertion; the views of signoff-08
+   * - C8
+     - The read-path hold floor names no corner, and an earlier memory clock
+       costs more at SS than at FF.
+     - moderate
+     - The floor applies to the worst read-path hold over both corners, which
+       the tree stage times together.
+     - hold at SS and FF in the sign-off run (signoff-08)
+   * - C9
+     - The 10 ps hold target is set on placement parasitics, and routing can
+       use it up.
+     - minor
+     - Hold repair at global route and in the ECO adds what routing needs.
+     - hold buffers on memory inputs by stage (hold record, release 1.2)

@@ -163,8 +163,10 @@ stitched by place when the flops are first placed, and ordered again once the
 clock tree exists: each domain's flops are taken in a depth-first walk of its
 tree, nearest branch first, and by nearest neighbour within a leaf, and the
 walk is cut into the chains' former lengths. Consecutive flops then share a
-leaf wherever the chain's length allows, so a shift path sees almost no clock
-skew and needs no hold delay. Clock gates are
+leaf wherever the chain's length allows, so most shift paths see almost no
+clock skew and need no hold delay. The links that still change leaf, at least
+one in 30 flops and one at each cut, keep shift hold repair like any other
+path. Clock gates are
 ``ICGx1`` cells behind ``bwf_clock_gate``, on the weight registers, the fold
 engine, the calibration unit, the register file and the matrix. The TX lane
 registers are not gated.
