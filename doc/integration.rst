@@ -155,10 +155,10 @@ each rail only there.
 The requirement allows a static drop of 3% per rail in all. The block's
 drop was analysed with a feed point on its M9 straps for each bump of a
 rail, VDD and VSS each on a pitch of about 50 um, and with each memory
-counted at 3 mW. On signoff-07's database (release 1.1) the worst rail,
-VSS, drops 2.58% (18.1 mV) and VDD 1.92% (13.5 mV), so the top's grid and
-bumps may add at most 0.42% on VSS before the sum reaches 3% (release 1.0:
-2.31% and 0.69%). A coarser bump pitch than 50 um raises the block's own share.
+counted at 3 mW. On signoff-08's database (release 1.2) the worst rail,
+VSS, drops 2.52% (17.7 mV) and VDD 1.87% (13.1 mV), so the top's grid and
+bumps may add at most 0.48% on VSS before the sum reaches 3% (release 1.1:
+2.58% and 0.42%). A coarser bump pitch than 50 um raises the block's own share.
 
 Timing at the top
 -----------------
@@ -193,11 +193,20 @@ asynchronous to one another at the top. Scan shift uses the same clock ports
 with ``test_mode`` and ``scan_en`` high and is timed by the block's
 shift-mode constraints only.
 
+Those constraints launch the test clock at ``core_clk``, ``rx_clk`` and
+``apb_clk`` at the same instant. The ``apb_clk`` tree is delayed inside the
+block to the ``core_clk`` insertion for this reason, while paths from
+``rx_clk`` into ``core_clk`` carry hold delay for the shorter ``rx_clk`` tree.
+In shift, drive the three ports from one point of the test clock with less
+skew between them than the block's worst shift hold slack at FF
+(+10.1 ps in signoff-08), or time scan shift flat at the top with the
+real arrivals.
+
 
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-07's, from its
+by the top's timing. The clock insertion below is signoff-08's, from its
 clock report (which lists ``apb_clk`` without judging it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
@@ -217,14 +226,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 280 to 331
-     - 193 to 225
+     - 276 to 330
+     - 187 to 221
    * - ``rx_clk``
-     - 85 to 88
-     - 54 to 57
+     - 85 to 89
+     - 54 to 58
    * - ``apb_clk``
-     - 96 to 105
-     - 58 to 67
+     - 294 to 303
+     - 166 to 174
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,13 +375,14 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-07's views (release 1.1), as on signoff-05's and signoff-06's,
-the abstract matches the GDS and the pin order, the model's lane arrivals lie
-within 1 ps of the block's, and at FF every TX lane meets the DAC's window
-with at least 17.4 ps. At SS the forwarded clocks are high for about 508 ps,
-so the DAC samples 37 ps late in the word, and every TX lane misses the
-DAC's hold side, worst by 15.4 ps from the block's earliest arrivals and by
-9.6 ps on the model (signoff-06: 16.4 and 10.6 ps). This is open.
+On signoff-08's views (release 1.2), as on those of signoff-05 to
+signoff-07, the abstract matches the GDS and the pin order, the model's lane
+arrivals lie within 1 ps of the block's, and at FF every TX lane meets the
+DAC's window with at least 19.0 ps. At SS the forwarded clocks are high for
+about 507 ps, so the DAC samples 37 ps late in the word, and every TX lane
+misses the DAC's hold side, worst by 14.8 ps from the block's earliest
+arrivals and by 9.0 ps on the model (signoff-07: 15.4 and 9.6 ps). This is
+open.
 
 A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
 inputs, INVx6, INVx3) shortened the high time at SS to 494.5 ps on a routed
@@ -415,7 +425,8 @@ What the model does not cover
 * The SRAM macros have only a typical timing view, which serves at both
   corners. These figures rest on it and are estimates: the slack of every
   path into or out of a memory at SS and FF, the hold buffers on memory
-  inputs (4,097 of 7,493 at FF in signoff-07), the memories' share of the
-  block's 134.8 mW (119.8 of 134.6 mW in signoff-06), and the IR drop, which counts each memory at 3 mW.
+  inputs (432 of 1,651 at FF in signoff-08), the memories' share of the
+  block's 134.7 mW (119.8 mW in signoff-08), and the IR drop, which counts
+  each memory at 3 mW.
 * The constraint files refer to registers inside the block. They serve for
   timing the netlist with the parasitics, not at the top with the model.

@@ -189,3 +189,23 @@ stage builds the forwarded-clock chains.
      - 0
      - 61,539 cells
      - signoff-07.rst, release-1.1.rst
+   * - signoff-08a
+     - make signoff of a clean clone of 677967c, 12 threads
+     - stopped by the ECO check: a reset input's removal in shift at −0.9 ps at FF
+     - +39.2 (ECO check)
+     - 0
+     - shift −0.9 at FF
+     - 0
+     - 0 after routing
+     - -
+     - signoff-08.rst
+   * - signoff-08
+     - make signoff of a clean clone of cf77e3d, 12 threads, run once to its end
+     - GDS, views, sign-off run (SIGNOFF PASS), release run and own checks; release 1.2
+     - +2.3 (sign-off, TX lanes); worst core_clk +39.2
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +10.1, func +8.2); 1,651 hold buffers
+     - 0
+     - 0
+     - 55,729 cells
+     - signoff-08.rst, release-1.2.rst, hold-01.rst

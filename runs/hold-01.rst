@@ -650,3 +650,118 @@ databases are not given here.
 
 Release 1.2
 -----------
+
+Release 1.2 fixes each class at the cause found above. The margins stay as
+in release 1.1 (8 ps hold uncertainty, ``HOLD_MARGIN_PS`` 5,
+``SHIFT_HOLD_MARGIN_PS`` 10, ECO hold margins 10), and no hold path was made
+false or multicycle.
+
+Changes
+~~~~~~~
+
+Memory inputs
+   Once the tree is built and setup is repaired, each memory's clock copy
+   moves to the tree buffer whose input arrival brings the memory's worst
+   input hold slack at FF to 10 ps, while its input setup slack at SS keeps
+   65 ps and its read paths keep 20 ps of hold. The choice is timed again in
+   up to four rounds. Taken before setup repair, the weight banks' setup
+   slack read 35 to 100 ps and held them late, and the tree stage placed
+   1,111 buffers. Taken after it, the tree stage placed 399.
+
+Scan
+   The chains are ordered again after the tree, along a depth-first walk of
+   each domain's tree and by nearest neighbour within a leaf, and cut into
+   the former lengths. Links within one leaf rose from 2,968 to 6,000, links
+   across a clock gate fell from 1,376 to 28, and the scan input nets grew
+   from 48,175 to 50,214 um (half-perimeter).
+
+Crossings and outputs in shift
+   Ten ``BUFx2`` stages at the ``apb_clk`` port bring the mean ``apb_clk``
+   arrival from 113.6 to 309.1 ps at SS, against 314.8 ps for ``core_clk``
+   on the placement estimate. ``rx_clk`` keeps its tree, since its capture
+   window at the pins has about 120 ps on the hold side at SS.
+
+ECO
+   A last shift pass follows the hold pass. In the first run of these
+   changes a reset input's removal check in shift read −0.9 ps at FF at the
+   end, and the ECO check stopped the flow.
+
+Figures
+~~~~~~~
+
+``flow/checks/hold_buffers.tcl`` at 2 threads on the final database of
+signoff-08, func mode at FF on ``bwf_flow.sdc``, as ``make hold-buffers``
+runs it, against signoff-07. The SS and shift-mode figures below come from
+the same script on the database of the trial ECO run described in
+signoff-08, which is byte-identical to signoff-08's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - signoff-07
+     - signoff-08
+     - tree / shift / global route / ECO
+   * - memory
+     - 4,097
+     - 432
+     - 280 / 148 / 4 / 0
+   * - scan
+     - 1,587
+     - 52
+     - 20 / 19 / 2 / 11
+   * - register
+     - 1,118
+     - 786
+     - 60 / 714 / 0 / 12
+   * - input
+     - 69
+     - 152
+     - 39 / 1 / 6 / 106
+   * - output
+     - 223
+     - 2
+     - 0 / 2 / 0 / 0
+   * - unchecked
+     - 399
+     - 227
+     - 0 / 221 / 0 / 6
+   * - all
+     - 7,493
+     - 1,651
+     - 399 / 1,105 / 12 / 135
+
+By stage, the tree placed 399 (4,483 in signoff-07), shift hold 1,105
+(2,551), global route 12 (14) and the ECO 135 (445).
+
+The twelve memories that still carry buffers clock 42 to 107 ps before
+their launching registers at SS (release 1.1: from 54 ps before to 62 ps
+after), and carry 432 buffers, none on the address and enables. The other
+eight carry none. Most sit on ``codebook0`` (161) and ``bank_b5`` (139),
+whose worst input hold at FF still read −12.4 and −18.3 ps when the tree
+stage's last round ended, because a tap moves the clock by a whole buffer
+delay and the rounds stopped short of the 10 ps target.
+
+Scan keeps 52 buffers, on 32 of 6,448 links, with a mean skew of 4 to
+10 ps on the buffered ones.
+
+The register class is now mostly the RX FIFO in shift mode: with the
+sign-off shift constraints, 652 buffers serve paths from ``rx_clk`` into
+``core_clk``, whose trees still part by 140 ps at FF, and 179 serve
+``apb_clk`` into ``core_clk`` (699 in signoff-07). The chain matches
+the means at SS (299.1 ps for ``apb_clk``, 298.8 ps for ``core_clk``), but its
+LVT buffers gain more from SS to FF than the SLVT tree, so at FF the mean
+``apb_clk`` arrival is 170.7 ps against 202.8 ps and the APB side still
+launches 39 ps early on average.
+
+The input class grew from 69 to 152. In shift mode every input counts from
+the register pin nearest the mean scan clock arrival, and the ECO's shift
+passes placed 106 of them, on the stream and APB inputs (``s_axis_tdata``,
+``apb_pwdata``, ``apb_paddr``).
+
+What limits it
+~~~~~~~~~~~~~~
+
+The RX FIFO's paths into ``core_clk`` keep about 650 buffers in shift mode,
+which the RX window at the pins does not let a longer ``rx_clk`` tree remove.
+The weight banks keep their data-bit buffers where setup at SS binds.

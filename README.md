@@ -10,7 +10,7 @@ phase correction, which is folded into the beam weights. The block is one flat
 level in ASAP7 at 1.0625 GHz (941 ps), with about 61,000 cells and 20 SRAM
 macros.
 
-![Routed layout, metal layers M2 to M9, signoff-07 (release 1.1)](runs/route.png)
+![Routed layout, metal layers M2 to M9, signoff-08 (release 1.2)](runs/route.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), the review
@@ -20,87 +20,95 @@ and what the top needs to close around the block is in
 
 ## Status
 
-**Release 1.1** is commit cf3e12a. Its database is signoff-07: `make
+**Release 1.2** is built from commit cf77e3d. Its database is signoff-08: `make
 signoff THREADS=12 SIGNOFF_RUN_ARGS="--record -j 12"` of a clean clone of
-266fea8 with an empty build folder, run once from start to end with no stop
-and no change
-([runs/signoff-07.rst](runs/signoff-07.rst)). This is what a clean checkout
-of 266fea8 gives on this machine: the flow step passed in 5,592 s, its
-sign-off step gave **SIGNOFF PASS** (28 checks, 3,449 s), and of the own
-checks all but the integration check passed, so `make signoff` ends with
-"8 passed, 1 failed" and a non-zero exit status. The release run,
-`signoff run signoff/bwf.toml --release` on the same database, gave
-**SIGNOFF PASS** (29 checks, 5,950 s, record 20 of 20)
-([runs/release-1.1.rst](runs/release-1.1.rst)). Later commits change only records, documents and the ECO check's
-negative test.
+cf77e3d with an empty build folder, run once from start to end with no stop
+and no change ([runs/signoff-08.rst](runs/signoff-08.rst)). The flow step
+passed in 7,541 s, its sign-off step gave **SIGNOFF PASS** (28 checks), and of
+the own checks all but the integration check passed, so `make signoff` ends
+with "8 passed, 1 failed" and a non-zero exit status. The release run, `signoff run signoff/bwf.toml --release`
+on the same database, had not ended when this was written
+([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-**Release 1.0** (commit 36764a7) stays as it was. Its database came from
-a continued run: signoff-06 stopped in the ECO at bd2a8f8 and went on in the
-same checkout at 3c4f41c. A clean rebuild of 36764a7 on another machine of
-the same kind gave SIGNOFF FAIL: setup at SS missed by 0.2 ps on
-`apb.access_index[1]` to `apb.pilot_low_write`. Release 1.1 differs from it
-in five changes:
+Release 1.2 cuts the hold buffers at their cause, with the function, the
+testbench, every budget and every hold margin as in release 1.1
+([runs/hold-01.rst](runs/hold-01.rst)). The final database holds 1,651 hold
+buffers at FF in func mode, against 7,493 in release 1.1, 432 of them on
+memory inputs (4,097), and 55,729 cells against 61,539:
 
-- the register interface captures the decode of an access with the access,
-  and the codebook decodes the staging index a cycle ahead of the write, an
-  RTL change after the freeze (the plan, section RTL freeze); no access takes
-  another cycle, and the locked testbench passes unchanged;
-- repair before routing leaves 25 ps of setup margin and the ECO 15 ps, with
-  the TX lanes left out (the plan, section Setup margin of the flow);
-- `optimize_mirroring` is out of the flow, since it did not repeat
-  ([runs/repeat-01.rst](runs/repeat-01.rst));
-- each tie pin has its own tie cell (`repair_tie_fanout`), since the one
-  TIEHI net of synthesis broke the slew limit in the first run of 99fac7d;
-- the ECO's check fails the flow on any setup, hold, slew or capacitance
-  miss ([runs/eco-check-01.rst](runs/eco-check-01.rst)).
+- each memory's clock moves, once the tree is built and setup repaired, to
+  the tree buffer that gives its inputs hold at FF, within its input setup
+  and read hold (the plan, section Clocks and resets);
+- the scan chains are ordered along the clock tree after it is built, so
+  that 6,000 of 6,448 links stay within one leaf (2,968 before);
+- ten buffers at the `apb_clk` port bring that tree to the `core_clk`
+  insertion at SS, so that scan shift no longer buffers the APB side's paths
+  into the core and its outputs;
+- the ECO ends with a second shift pass, since the first run of these
+  changes (677967c) ended with a reset input at −0.9 ps of shift hold at FF.
 
-Every setup and hold check is met in func and shift at SS, TT and FF. The
-worst `core_clk` setup path at SS has +39.8 ps (signoff-06: +12.1 ps); the
-tightest setup is still the TX lanes against their clock, +2.0 ps at SS.
-DRC, LVS, gate simulation, equivalence, IR drop (2.58%), clocks and every
-slew and capacitance limit pass. Some hold margins are smaller than in
-signoff-06: shift hold at FF +2.9 ps (was +7.6), at TT +9.6 ps (was
-+12.8), func hold at FF +6.2 ps (was +8.2), and the worst IR drop rose from
-2.31% to 2.58%. The integration check fails at SS on the DAC's hold side
-(worst −15.4 ps from the block's earliest arrivals, −9.6 ps on the model),
-because the forwarded clocks are high 508 of 941 ps at the pins; at FF it
-passes with 17.4 ps. That row stands in `signoff/pending` with three
+The RX FIFO's shift-mode paths from `rx_clk` into `core_clk` keep about 650
+buffers, since the RX capture window at the pins leaves no room for a longer
+`rx_clk` tree.
+
+Every setup and hold check is met in func and shift at SS, TT and FF, and
+every hold margin is at least release 1.1's except shift hold at SS (+16.4
+ps, was +17.0). Shift hold at FF rose from +2.9 to +10.1 ps and func hold at
+FF from +6.2 to +8.2 ps. The worst `core_clk` setup path at SS has +39.2 ps;
+the tightest setup is still the TX lanes against their clock, +2.3 ps at SS.
+Power at TT on the workload is 134.70 mW (release 1.1: 134.76 mW), 14.90 mW
+of it outside the memories (14.96 mW), and the worst IR drop fell from 2.58%
+to 2.52%. DRC, LVS, gate simulation, equivalence, clocks and every slew and
+capacitance limit pass. The integration check still fails at SS on the DAC's
+hold side (worst −14.8 ps from the block's earliest arrivals, −9.0 ps on the
+model), because the forwarded clocks are high 507 of 941 ps at the pins; at
+FF it passes with 19.0 ps. That row stands in `signoff/pending` with three
 attempts and its cause, and [doc/integration.rst](doc/integration.rst)
 gives the top's choices.
+
+**Release 1.1** is commit cf3e12a, with signoff-07 as its database
+([runs/signoff-07.rst](runs/signoff-07.rst),
+[runs/release-1.1.rst](runs/release-1.1.rst)). **Release 1.0** is commit
+36764a7. Its database came from a continued run (signoff-06), and a clean
+rebuild of 36764a7 on another machine of the same kind missed setup at SS by
+0.2 ps, which release 1.1 fixed with an RTL change after the freeze, a setup
+margin in the flow, the removal of `optimize_mirroring`, one tie cell for
+each tie pin and an ECO check that fails the flow on any miss.
 
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
 figures.
 
-Each figure below names its run, described in [runs/](runs/). signoff-07
+Each figure below names its run, described in [runs/](runs/). signoff-08
 recorded its figures in runs/signoff.csv.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-07, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-07, workload | met |
-| bench runs | all pass | 13 of 13 bench items; gate simulation 16 of 16 on both netlists | signoff-07 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20) | signoff-07 | met |
-| coverage | 90% of lines and branches | 99.7%, 98.6% | signoff-07 | met |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-08, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-08, workload | met |
+| bench runs | all pass | 13 of 13 bench items; gate simulation 16 of 16 on both netlists | signoff-08 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20) | signoff-08 | met |
+| coverage | 90% of lines and branches | 99.7%, 98.6% | signoff-08 | met |
 | three-column build | latency at most 11 | 11 | `tests/columns3/run.sh`, before the freeze | met |
-| cells | about 50,000 | 54,129 synthesized, 61,539 at the end | signoff-07, `design-report` | met |
-| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-07 | met |
-| setup at SS, TT, FF | WNS ≥ 0 | func +2.0, +6.0, +7.4 ps (TX lanes against their clock), worst `core_clk` path +39.8 ps at SS; shift +787 ps at SS | signoff-07 | met |
-| hold at SS, TT, FF | WNS ≥ 0 | func +3.6, +10.7, +6.2 ps; shift +17.0, +9.6, +2.9 ps | signoff-07 | met |
-| TX lanes at the pins | ±40 ps of their clock | worst window slack 2.0 ps at SS, 7.4 ps at FF | signoff-07, `tx-skew-report`, `lane-report` | met |
-| TX lane to lane skew | 50 ps | 4.6 ps SS, 3.1 ps FF | signoff-07, `lane-report` | met |
-| RX capture margin | positive | 115.9 ps SS, 137.7 ps FF | signoff-07, `lane-report` | met |
-| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 17.4 ps; SS −15.4 ps | signoff-07, `integration-check` | open |
-| core_clk insertion, skew | 350 ps, 80 ps | 331.1, 50.7 ps SS; 225.0, 31.8 ps FF | signoff-07, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 87.5, 2.7 ps SS; 56.5, 2.9 ps FF | signoff-07, `clock-report` | met |
-| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-07 | met |
-| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-07 | met |
-| static IR drop | 3% per rail | 2.58% worst rail (18.1 mV, VSS), 1.92% VDD | signoff-07 | met |
-| power | reported | 134.8 mW at TT on the workload | signoff-07 | - |
-| SLVT share | at most 28% | 1.63% | signoff-07, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-07, `design-report` | met |
-| scan shift | every chain | 16 chains, 6,464 flops, all shift | signoff-07, `scan-shift` | met |
-| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-07, `four-state` | met |
+| cells | about 50,000 | 54,129 synthesized, 55,729 at the end | signoff-08, `design-report` | met |
+| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-08 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | func +2.3, +6.3, +7.6 ps (TX lanes against their clock), worst `core_clk` path +39.2 ps at SS; shift +804 ps at SS | signoff-08 | met |
+| hold at SS, TT, FF | WNS ≥ 0 | func +3.7, +10.7, +8.2 ps; shift +16.4, +17.8, +10.1 ps | signoff-08 | met |
+| hold buffers | at most 3,700, at most 1,500 on memory inputs (release 1.2) | 1,651, 432 on memory inputs (release 1.1: 7,493 and 4,097) | signoff-08, `make hold-buffers`, [runs/hold-01.rst](runs/hold-01.rst) | met |
+| TX lanes at the pins | ±40 ps of their clock | worst window slack 2.3 ps at SS, 7.6 ps at FF | signoff-08, `tx-skew-report`, `lane-report` | met |
+| TX lane to lane skew | 50 ps | 4.8 ps SS, 2.9 ps FF | signoff-08, `lane-report` | met |
+| RX capture margin | positive | 112.9 ps SS, 135.7 ps FF | signoff-08, `lane-report` | met |
+| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 19.0 ps; SS −14.8 ps | signoff-08, `integration-check` | open |
+| core_clk insertion, skew | 350 ps, 80 ps | 330.4, 54.6 ps SS; 221.1, 33.8 ps FF | signoff-08, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 88.8, 4.0 ps SS; 57.9, 4.3 ps FF | signoff-08, `clock-report` | met |
+| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-08 | met |
+| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-08 | met |
+| static IR drop | 3% per rail | 2.52% worst rail (17.7 mV, VSS), 1.87% VDD | signoff-08 | met |
+| power | at most release 1.1's 134.8 mW, lower outside the memories (release 1.2) | 134.70 mW at TT on the workload, 14.90 mW outside the memories (release 1.1: 134.76 and 14.96 mW) | signoff-08 | met |
+| SLVT share | at most 28% | 1.83% | signoff-08, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-08, `design-report` | met |
+| scan shift | every chain | 16 chains, 6,464 flops, all shift | signoff-08, `scan-shift` | met |
+| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-08, `four-state` | met |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The memories have typical-only timing views, so their paths, their
