@@ -154,7 +154,10 @@ A stage reruns only when the content of one of its inputs changes. `THREADS`
 byte-identical inputs gave byte-identical results in every run compared, at
 12 threads and, up to detailed routing, at 8 as well; the one step that did not
 repeat, `optimize_mirroring`, is out of the flow since 99fac7d
-([runs/repeat-01.rst](runs/repeat-01.rst)). No run on another machine was
+([runs/repeat-01.rst](runs/repeat-01.rst)). In release 1.2 every ECO pass
+gave byte-identical databases in signoff-08 and in the stopped run of
+677967c before it, and its last shift pass at 3 and at 12 threads
+([runs/signoff-08.rst](runs/signoff-08.rst)). No run on another machine was
 compared database by database, so a repeat there is not claimed. `build/`
 may be a link to a folder outside the checkout.
 
