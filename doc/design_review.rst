@@ -255,7 +255,7 @@ requirements and the changed sections of the plan.
      - moderate
      - The integration notes state the skew allowed between the three clock
        ports in scan shift.
-     - integration notes, section Scan
+     - integration notes, section Clocks
    * - C7
      - The APB budgets count from the mean ``apb_clk`` arrival, so the added
        insertion delays the APB outputs at the pins.
