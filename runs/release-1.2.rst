@@ -23,9 +23,20 @@ What was run
 Release run
 -----------
 
-``signoff run signoff/bwf.toml --release -j 8`` started at 05:03 and had
-passed 22 checks, with none failed, when this record was written; its end is
-not recorded here yet.
+``signoff run signoff/bwf.toml --release -j 8`` ended in 5,030 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwf: 29 passed; not applicable: frozen, antenna, rebuilt,
+     levels, faults
+
+Under the release bars every check passed: lock, size, structure, design,
+crossings, equiv, placement, grid, lvs, macros, bench (13 of 13),
+parasitics, electrical, corners, slack, constrained, clocks, exceptions, sdc,
+coverage, gatesim, routing, drc, power, rtl, mutants, ir, goals, and record
+(20 of 20 figures within its bound of runs/signoff.csv, which step 1 renewed
+in that checkout). Its figures are those of step 1's sign-off run, which
+signoff-08.rst and the README's table give.
 
 Hand-off views
 --------------

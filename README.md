@@ -27,7 +27,7 @@ and no change ([runs/signoff-08.rst](runs/signoff-08.rst)). The flow step
 passed in 7,541 s, its sign-off step gave **SIGNOFF PASS** (28 checks), and of
 the own checks all but the integration check passed, so `make signoff` ends
 with "8 passed, 1 failed" and a non-zero exit status. The release run, `signoff run signoff/bwf.toml --release`
-on the same database, had not ended when this was written
+on the same database, gave **SIGNOFF PASS** (29 checks, record 20 of 20)
 ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
 Release 1.2 cuts the hold buffers at their cause, with the function, the
