@@ -125,8 +125,8 @@ tables are runs/signoff-08-lanes-ss.txt and runs/signoff-08-lanes-ff.txt.
 
 Every lane is inside its budget at SS and FF.
 
-Open
-----
+Open and checked
+----------------
 
 * The integration check fails at SS on the DAC's hold side: every TX lane
   misses it, worst −14.8 ps from the block's earliest arrivals and −9.0 ps
@@ -138,4 +138,7 @@ Open
   650 hold buffers (runs/hold-01.rst, What limits it).
 * The memories have only a typical timing view, so their paths, the hold
   buffers on their inputs, their power and the IR drop are estimates.
-* ``make eco-check-test`` was not run on this database.
+* ``make eco-check-test`` on this database passed in about 430 s: the setup
+  damage reached −1,128.1 ps at SS in one round, the hold damage −76.0 ps at
+  FF, and the check caught each damaged copy and the missing SPEF and
+  database.

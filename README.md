@@ -146,7 +146,10 @@ changes only the placement stage, which `make ci` does not reach. A clean
 clone of f14fc11 took 18 minutes 9 seconds beside the release run of 1.0;
 on an idle machine a clean clone of 5a8a312 took 17 minutes 33 seconds. A
 clean clone of f1a61dd (the records of signoff-07 on 266fea8) with an empty
-HOME passed 5 of 5 in 1,281 s, beside the release run of 1.1. The
+HOME passed 5 of 5 in 1,281 s, beside the release run of 1.1. A clean clone
+of de400c1 (release 1.2's flow with its records, before the release run's
+record) with an empty HOME passed 5 of 5 in 1,145 s, beside the release run
+of 1.2. The
 mutants check, most of it one compile on one core, sets the time.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
