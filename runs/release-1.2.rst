@@ -138,7 +138,7 @@ Open and checked
   650 hold buffers (runs/hold-01.rst, What limits it).
 * The memories have only a typical timing view, so their paths, the hold
   buffers on their inputs, their power and the IR drop are estimates.
-* ``make eco-check-test`` on this database passed in about 430 s: the setup
+* ``make eco-check-test`` on this database passed in about 12 minutes: the setup
   damage reached −1,128.1 ps at SS in one round, the hold damage −76.0 ps at
   FF, and the check caught each damaged copy and the missing SPEF and
   database.
