@@ -185,6 +185,7 @@ cone-report:
 
 include flow/ci.mk
 include flow/handoff.mk
+include eco/saturation/eco.mk
 
 # Rebuild the level to GDS, then run the sign-off and the project's own checks
 # Every step runs even after a failure, and the summary counts them. A step that leaves no result
@@ -226,8 +227,12 @@ scan-shift:
 scan-shift-test:
 	bash tests/scan_shift/negative.sh $(RESULTS_DIR)/4_place.odb
 
-# The sign-off run and the own checks of the final database run side by side once the flow is done
-SIGNOFF_STEPS = flow signoff-run clock-report tx-skew-report design-report four-state scan-shift lane-report integration-check
+# The flow rebuilds release 1.2's final database, which signoff/bwf.toml signs off, while the release
+# 1.3 ECO is applied to it. signoff/bwf_saturation.toml then signs off the ECO database, beside the
+# project's own checks of it and its hand-off views.
+SATURATION_SIGNOFF_ARGS ?=
+SIGNOFF_STEPS = flow signoff-run saturation saturation-signoff-run clock-report tx-skew-report design-report four-state \
+  scan-shift lane-report integration-check
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
@@ -240,17 +245,22 @@ signoff:
 	  echo "$$result $$((SECONDS - start))" > $(SIGNOFF_LOG_DIR)/$$name.result; \
 	  echo "signoff: $$name $$result in $$((SECONDS - start)) s, log in $(SIGNOFF_LOG_DIR)/$$name.log"; \
 	}; \
-	step flow $(MAKE) --no-print-directory gds views; \
+	step flow $(MAKE) --no-print-directory gds; \
 	step signoff-run signoff run signoff/bwf.toml $(SIGNOFF_RUN_ARGS) & \
 	{ \
-	  step clock-report $(MAKE) --no-print-directory clock-report; \
-	  step tx-skew-report $(MAKE) --no-print-directory tx-skew-report; \
-	  step design-report $(MAKE) --no-print-directory design-report; \
-	  step scan-shift $(MAKE) --no-print-directory scan-shift; \
-	  step lane-report $(MAKE) --no-print-directory lane-report; \
-	  step integration-check $(MAKE) --no-print-directory integration-check; \
+	  step saturation $(MAKE) --no-print-directory saturation-gds saturation-views; \
+	  step saturation-signoff-run signoff run signoff/bwf_saturation.toml $(SATURATION_SIGNOFF_ARGS) & \
+	  { \
+	    step clock-report $(MAKE) --no-print-directory clock-report $(SATURATION_CHECKS); \
+	    step tx-skew-report $(MAKE) --no-print-directory tx-skew-report $(SATURATION_CHECKS); \
+	    step design-report $(MAKE) --no-print-directory design-report $(SATURATION_CHECKS); \
+	    step scan-shift $(MAKE) --no-print-directory scan-shift $(SATURATION_CHECKS); \
+	    step lane-report $(MAKE) --no-print-directory lane-report $(SATURATION_CHECKS); \
+	    step integration-check $(MAKE) --no-print-directory integration-check $(SATURATION_CHECKS); \
+	  } & \
+	  step four-state $(MAKE) --no-print-directory saturation-four-state & \
+	  wait; \
 	} & \
-	step four-state $(MAKE) --no-print-directory four-state & \
 	wait; \
 	passed=0; failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
@@ -260,5 +270,6 @@ signoff:
 	  echo "signoff: $$name $$result ($$seconds s)"; \
 	done; \
 	tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-run.log; \
+	tail -n 1 $(SIGNOFF_LOG_DIR)/saturation-signoff-run.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -355,7 +355,8 @@ write to a read-only register is ignored without an error.
      - RW1C
      - 0
      - 0 ``REFOLD_DONE``, 1 ``SWAP_DONE``, 2 ``CAL_UPDATE``, 3 ``CAL_ABORT``,
-       4 ``CAL_FLOOR``, 5 ``UNDERFLOW``, 6 ``RX_FIFO_ERROR``
+       4 ``CAL_FLOOR``, 5 ``UNDERFLOW``, 6 ``RX_FIFO_ERROR``,
+       7 ``SATURATION`` (from release 1.3)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -442,6 +443,12 @@ write to a read-only register is ignored without an error.
      - RW
      - 0
      - 15:0 RX FIFO errors, saturating; any write clears it
+   * - 0x0A8
+     - ``SATURATIONS``
+     - RW
+     - 0
+     - 15:0 clipped TX subcarrier words, saturating; any write clears it
+       (from release 1.3)
    * - 0x0C0 + 4k
      - ``CORR[k]``, k = 0 to 7
      - RW
@@ -482,6 +489,49 @@ subcarrier ``k`` uses the value of ``c_k`` taken when it starts, for the pilot
 and for the update, so an update overwrites a write made during its burst.
 When an update and a write to the same correction fall in the same cycle, the
 update wins.
+
+TX saturation count
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``SATURATIONS`` counts the TX subcarrier words that the
+beam matrix clipped, so that the digital front end can back its gain off.
+Each data word on ``tx0_data`` or ``tx1_data`` carries one subcarrier sample,
+so one accepted stream sample whose eight subcarriers all clip adds 8.
+
+- A word counts once when ``sat16`` clipped its I part, its Q part or both,
+  in ``y_k = sat16((x_0·w_{0,k} + x_1·w_{1,k} + 1024) >>> 11)``. A result that
+  equals 32767 or −32768 without clipping does not count.
+- It counts at the edge that launches it on the lanes: the count and
+  ``IRQ_STATUS.SATURATION`` change at the same ``core_clk`` edge as the lane
+  register. ``apb_irq`` follows as for the other bits.
+- Zero words never count: the words of a frame in which no sample was
+  accepted, the words of a sample accepted while the live bank holds no folded
+  table, whose weights are all 0, and every word while the core is in reset.
+  A core reset clears the count. An RX reset leaves it alone.
+- Pilot words never count. During a calibration burst the lanes carry zeros
+  and the pilot word, which ``sat16((p_n·c_k + 32) >>> 6)`` forms outside the
+  beam matrix; neither counts, even where the pilot product clips. Data
+  words that leave the lanes before the output select switches to the pilot
+  count as usual.
+- The two lanes carry two words, so the count rises by 2 at an edge that
+  launches two clipped words. It stops at 0xFFFF: from 0xFFFE, two clipped
+  words give 0xFFFF, and at 0xFFFF it stays.
+- Any write clears it, whatever the data. A write takes effect at one core
+  edge inside its access, and after that edge the count equals the number of
+  clipped words launched at that edge (0, 1 or 2). A read samples the count
+  at one core edge inside its access, so while the stream clips, a read
+  returns the words launched between the two accesses' edges.
+- A write of 1 to ``IRQ_STATUS.SATURATION`` at the edge of a new clipped
+  word leaves the bit set: the event wins, as for every status bit.
+- With ``COLUMNS`` = 3 the same rules hold. The four word cycles of each
+  superframe that carry zero words never count.
+
+``ID`` does not change with release 1.3. Release 1.2 completes an access to
+0x0A8 with ``apb_pslverr`` high, as for every unlisted address, and release
+1.3 completes it without, so software can tell the two apart. Software written
+for release 1.2 that writes ones to unused bits of ``IRQ_ENABLE`` must write 0
+to bit 7, or a clipping stream will hold ``apb_irq`` high. While clipping
+persists, a handler can clear ``IRQ_ENABLE.SATURATION`` and poll the count.
 
 APB accesses
 ------------

@@ -380,3 +380,66 @@ sizing change cannot grow it. The floorplan check holds the die to it.
    * - utilization of the core at the floorplan
      - 53.63%
 
+
+Release 1.3: saturation count
+-----------------------------
+
+Release 1.3 adds the TX saturation count and its interrupt (the
+specification's section TX saturation count) as a functional ECO on the routed
+database of release 1.2. The frozen sources stay as they are, so ``make``
+still rebuilds that database and ``signoff/bwf.toml`` still signs it off. The
+change lives in ``eco/saturation/`` as patches to the RTL, the model, the
+testbench and the test cases, which ``make saturation-copy`` applies to a copy
+under ``build/saturation/``.
+
+Logic
+~~~~~
+
+The clip test of ``layer_sum`` is repeated as ``layer_clips`` and registered
+beside each word, so the word's own path gains only the load of the new gates
+on the layer-sum registers. With four columns each lane has one flag
+(``lane0_clip_q``, ``lane1_clip_q``). With three, each of the eight result
+registers keeps its flag, which the lane select picks with the word. The
+output select registers the flags of the words that it takes (``clip_q``),
+with zero words, pilot words and reset cleared, so each flag is high at the
+edge that selects a clipped word and the count rises at the edge that
+launches it. ``SATURATIONS`` adds 0, 1 or 2 a cycle and saturates. It is
+cleared by a write to 0x0A8, which the register decode now maps, and
+``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 7. Every new register is in the
+core clock domain, and the read goes through the existing APB crossing.
+
+ECO stage
+~~~~~~~~~
+
+``make saturation-eco`` runs on the final database of the base flow and
+writes its own in ``build/bwf_saturation/``.
+
+1. The patched copy is synthesized by the base flow's synthesis script.
+2. Both RTL versions are also translated to simple gates with no
+   optimization, where unchanged logic keeps the same structure. A register
+   whose gate structure differs may have changed. Its next state is compared
+   on the two mapped netlists, over 65,536 random patterns and then by ABC's
+   equivalence check, and only registers that really differ are kept.
+3. The cones of new and changed registers are copied from the patched mapped
+   netlist down to registers. A net of the cone that ABC proves equal to a net
+   that the database still carries is taken from the database. New registers
+   keep the names that synthesis gives them, as their scan twins.
+4. The changed registers' inputs move to the new cones, and the gates that
+   then drive nothing are swept.
+5. Each new cell starts at the mean place of the cells that it connects to
+   and is legalized into free sites with every other cell locked.
+6. Each new register is clocked from the nearest leaf buffer that drives a
+   register of its own clock (the gated matrix clock for the clip flags) and
+   joins the scan chain of its nearest such register, just ahead of it.
+7. Only the nets whose pins changed are routed again. A pin that the router
+   cannot reach, or a short with an untouched wire, has the nets there routed
+   again in a new session.
+8. The base flow's ECO passes repair functional setup and hold, then hold,
+   then shift hold, on extracted parasitics with the base margins (15 ps
+   setup, 10 ps hold), and add no timing exception.
+
+The stage runs at a fixed thread count, and two runs give the same database.
+``signoff/bwf_saturation.toml`` signs it off with the same limits, the
+patched copy's design description and testbench, and a ``[frozen]`` table
+that holds ports, pins, pin order, outline, placement and clock tree to
+release 1.2's final database.
