@@ -235,7 +235,8 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 1 -right 1
+# Keep two sites free on each side of a new cell, as the base flow's ECO does
+set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 2 -right 2
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
@@ -312,6 +313,78 @@ foreach register [dict get $plan registers] {
   lappend ::scan_links [list [$inst getName] [$best getName]]
   puts "ECO: [$inst getName] joins the chain ahead of [$best getName]"
 }
+
+# Size and buffer the new logic before routing, on placement estimates
+# Every start cell and every net that the patch left alone is kept as it is, so repair can change only
+# new cells and the nets that they touch. The ECO passes after routing repair what extraction shows.
+set new_names [lmap inst $new_insts {$inst getName}]
+estimate_parasitics -placement
+set kept_cells {}
+dict for {name -} $before {
+  if { [$block findInst $name] != "NULL" } {
+    lappend kept_cells $name
+  }
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if { ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} } {
+    lappend kept_nets [$net getName]
+  }
+}
+set_dont_touch [get_cells $kept_cells]
+set_dont_touch [get_nets $kept_nets]
+report_corners ${output}_estimate_before
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
+report_corners ${output}_estimate_repaired
+unset_dont_touch [get_cells $kept_cells]
+unset_dont_touch [get_nets $kept_nets]
+
+# Legalize what repair added or resized, with every other cell locked
+set new_insts {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } {
+    lappend new_insts $inst
+  }
+}
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] && [lsearch -exact $new_names $name] < 0 } {
+    lappend repaired $inst
+  }
+}
+foreach inst [concat $new_insts $repaired] {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set movable [dict create]
+foreach inst [concat $new_insts $repaired] {
+  dict set movable [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]] } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -instances [get_cells [dict keys $movable]] -left 2 -right 2
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getLocation] } {
+    utl::error FLW 68 "ECO: $name moved in legalization after repair"
+  }
+}
+puts "ECO: repair before routing added [llength $repaired] cells"
+set new_insts [concat $new_insts $repaired]
 
 # Trace every chain from its scan input and write the chain report again
 proc chain_next {net} {
@@ -391,8 +464,9 @@ close $changes
 # The nets beside the new cells keep their wires: a pin that the router cannot reach, or a short with
 # an untouched wire, has those nets dropped and routed again in a new session (route_eco).
 set rerouted [dict create]
-dict for {name net} $touched {
-  if { [$block findNet $name] != "NULL" } {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if { $net != "NULL" } {
     drop_wires $net rerouted
   }
 }
