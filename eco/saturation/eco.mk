@@ -56,15 +56,15 @@ saturation-plan: $(SATURATION_BASE_DEPS) saturation-synth saturation-fine
 
 # Patch, place and route, then repair with the base flow's ECO passes and margins
 SATURATION_STEPS = \
-  ECO_START_ODB=$(SATURATION_START) ECO_PLAN=$(SATURATION_PLAN) ECO_OUTPUT=7_1_patch \
+  ECO_START_ODB=$(SATURATION_START) ECO_PLAN=$(SATURATION_PLAN) ECO_OUTPUT=7_1_patch ECO_PASS_SCRIPT=eco_functional.tcl ECO_START_SPEF=$(RESULTS_DIR)/6_final.spef \
     ECO_SCAN_START_REPORT=$(RESULTS_DIR)/reports/scan_chains.txt ECO_SCAN_REPORT=$(SATURATION_RESULTS)/reports/scan_chains.txt \
     ECO_KEEP_MASTERS='^(TAPCELL|FILLER|DECAP)' ECO_PREFIX=eco_sat_ ECO_LEAF_SINKS=4 OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_functional.sh && \
   EXTRACT_ODB=7_1_patch.odb EXTRACT_SPEF=7_1_patch.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=7_1_patch ECO_OUTPUT=7_2_func OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
+  ECO_MODE=func SDC_FILE=$(SDC_FLOW) ECO_INPUT=7_1_patch ECO_OUTPUT=7_2_func OPENROAD='$(OPENROAD)' ECO_PASS_SCRIPT=eco_functional_pass.tcl bash $(SCRIPTS)/eco_functional.sh && \
   EXTRACT_ODB=7_2_func.odb EXTRACT_SPEF=7_2_func.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=7_2_func ECO_OUTPUT=7_3_hold OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
+  ECO_MODE=hold SDC_FILE=$(SDC_FLOW) ECO_INPUT=7_2_func ECO_OUTPUT=7_3_hold OPENROAD='$(OPENROAD)' ECO_PASS_SCRIPT=eco_functional_pass.tcl bash $(SCRIPTS)/eco_functional.sh && \
   EXTRACT_ODB=7_3_hold.odb EXTRACT_SPEF=7_3_hold.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-  ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=7_3_hold ECO_OUTPUT=6_final OPENROAD='$(OPENROAD)' bash $(SCRIPTS)/eco_pass.sh && \
+  ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_INPUT=7_3_hold ECO_OUTPUT=6_final OPENROAD='$(OPENROAD)' ECO_PASS_SCRIPT=eco_functional_pass.tcl bash $(SCRIPTS)/eco_functional.sh && \
   EXTRACT_ODB=6_final.odb EXTRACT_SPEF=6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
   ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl
@@ -72,8 +72,8 @@ SATURATION_STEPS = \
 saturation-eco: saturation-plan libs_fast
 	@RESULTS_DIR=$(SATURATION_RESULTS) $(STAGE) saturation_eco \
 	  "$(addprefix $(SATURATION_RESULTS)/,6_final.odb 6_final.def 6_final.spef 6_final.v reports/scan_chains.txt)" \
-	  "$(BACKEND) eco/saturation/eco.mk $(SCRIPTS)/eco_functional.tcl $(SCRIPTS)/eco_functional.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl \
-	   $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_pass.sh $(SCRIPTS)/eco_check.tcl $(SATURATION_PLAN) $(SATURATION_START) \
+	  "$(BACKEND) eco/saturation/eco.mk $(SCRIPTS)/eco_functional.tcl $(SCRIPTS)/eco_functional_pass.tcl $(SCRIPTS)/eco_frozen.tcl $(SCRIPTS)/eco_functional.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_route.tcl \
+	   $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_check.tcl $(SATURATION_PLAN) $(SATURATION_START) $(RESULTS_DIR)/6_final.spef \
 	   $(RESULTS_DIR)/reports/scan_chains.txt" \
 	  "ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \
 	  -- env RESULTS_DIR=$(SATURATION_RESULTS) bash -c "$(SATURATION_STEPS)"

@@ -1,10 +1,10 @@
 #!/bin/bash
-# Functional ECO: patch, place and route in one session, then route again in new sessions while the
-# last one ends with code 3 (see route_eco in eco_route.tcl)
+# One session of a functional ECO (ECO_PASS_SCRIPT: the patch or a timing pass), then routing again in
+# new sessions while the last one ends with code 3 (see route_eco in eco_route.tcl)
 set -u
 scripts=$(dirname "$0")
 sessions=${ECO_ROUTE_SESSIONS:-6}
-$OPENROAD "$scripts/eco_functional.tcl"
+$OPENROAD "$scripts/$ECO_PASS_SCRIPT"
 status=$?
 session=1
 while [ $status -eq 3 ] && [ $session -lt $sessions ]; do

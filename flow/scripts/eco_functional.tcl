@@ -1,6 +1,7 @@
 # Functional ECO on the routed database
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/eco_frozen.tcl
 package require json
 
 set ::clock_tree_built 1
@@ -15,12 +16,15 @@ set channel [open $::env(ECO_PLAN)]
 set plan [json::json2dict [read $channel]]
 close $channel
 
-# Note every cell's master and place
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [note_cells]
 set start_cells [dict size $before]
+
+# Time every net on the start database's parasitics, and each net that the patch changes on an estimate
+# The estimate comes first, so that the nets which the patch and repair change are estimated again.
+estimate_parasitics -placement
+foreach corner $::corners {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
 
 remove_fillers
 global_route -start_incremental
@@ -230,25 +234,8 @@ foreach inst $new_insts {
 }
 
 # Legalize the new cells into free sites, with every other cell locked
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $new_insts $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-# Keep two sites free on each side of a new cell, as the base flow's ECO does
-set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] -left 2 -right 2
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getLocation] } {
-    utl::error FLW 63 "ECO: $name moved in legalization"
-  }
-}
+# Two free sites on each side of a new cell, as the base flow's ECO keeps, leave the router room.
+legalize_new_cells $before 2
 puts "ECO: new cells legalized, no existing cell moved"
 
 # Clock each new register from the nearest leaf of its siblings' clock
@@ -314,77 +301,40 @@ foreach register [dict get $plan registers] {
   puts "ECO: [$inst getName] joins the chain ahead of [$best getName]"
 }
 
-# Size and buffer the new logic before routing, on placement estimates
-# Every start cell and every net that the patch left alone is kept as it is, so repair can change only
-# new cells and the nets that they touch. The ECO passes after routing repair what extraction shows.
-set new_names [lmap inst $new_insts {$inst getName}]
-estimate_parasitics -placement
-set kept_cells {}
-dict for {name -} $before {
-  if { [$block findInst $name] != "NULL" } {
-    lappend kept_cells $name
-  }
-}
+# Size and buffer the new logic before routing
+# Nets that the patch left alone are kept as they are, and a start cell that repair resizes beyond the
+# free sites beside it is put back, so that no start cell moves. The ECO passes after routing repair
+# what extraction shows.
 set kept_nets {}
 foreach net [$block getNets] {
   if { ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} } {
     lappend kept_nets [$net getName]
   }
 }
-set_dont_touch [get_cells $kept_cells]
 set_dont_touch [get_nets $kept_nets]
 report_corners ${output}_estimate_before
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5
+repair_in_place $before $kept_nets [list \
+  [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
+  [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000] \
+  [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 report_corners ${output}_estimate_repaired
-unset_dont_touch [get_cells $kept_cells]
 unset_dont_touch [get_nets $kept_nets]
 
-# Legalize what repair added or resized, with every other cell locked
+# Legalize what repair added, and mark every net on a new or changed cell for routing
 set new_insts {}
-foreach name $new_names {
-  set inst [$block findInst $name]
-  if { $inst != "NULL" } {
-    lappend new_insts $inst
-  }
-}
-set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] && [lsearch -exact $new_names $name] < 0 } {
-    lappend repaired $inst
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    if { ![dict exists $before $name] } {
+      lappend new_insts $inst
+    }
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
   }
 }
-foreach inst [concat $new_insts $repaired] {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-}
-set movable [dict create]
-foreach inst [concat $new_insts $repaired] {
-  dict set movable [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $movable [$inst getName]] } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -instances [get_cells [dict keys $movable]] -left 2 -right 2
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getLocation] } {
-    utl::error FLW 68 "ECO: $name moved in legalization after repair"
-  }
-}
-puts "ECO: repair before routing added [llength $repaired] cells"
-set new_insts [concat $new_insts $repaired]
+set placed_cells [legalize_new_cells $before 2]
+puts "ECO: $placed_cells new cells legalized after repair, no start cell moved"
 
 # Trace every chain from its scan input and write the chain report again
 proc chain_next {net} {
@@ -453,6 +403,17 @@ puts $changes "cells at start: $start_cells"
 puts $changes "cells added: [llength $new_insts]"
 foreach inst $new_insts {
   puts $changes "  added [[$inst getMaster] getName] [$inst getName]"
+}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    lappend resized "[lindex [dict get $before $name] 0] [[$inst getMaster] getName] $name"
+  }
+}
+puts $changes "cells resized: [llength $resized]"
+foreach line $resized {
+  puts $changes "  resized $line"
 }
 puts $changes "cells swept: [llength $swept]"
 foreach name $swept {
