@@ -60,8 +60,9 @@ proc legalize_new_cells {before padding} {
       lappend movable [$inst getName]
     }
   }
-  if { [llength $movable] > 0 } {
-    set_placement_padding -instances [get_cells $movable] -left $padding -right $padding
+  # Pad through the placer's own call, since the timer's name patterns miss names with brackets
+  foreach name $movable {
+    dpl::set_padding_inst [$block findInst $name] $padding $padding
   }
   detailed_placement
   foreach inst [$block getInsts] {

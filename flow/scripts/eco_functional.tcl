@@ -19,15 +19,17 @@ close $channel
 set before [note_cells]
 set start_cells [dict size $before]
 
+remove_fillers
+global_route -start_incremental
+
 # Time every net on the start database's parasitics, and each net that the patch changes on an estimate
 # The estimate comes first, so that the nets which the patch and repair change are estimated again.
+# The TX lanes are left out, as in the base flow's ECO passes.
+leave_out_lanes
 estimate_parasitics -placement
 foreach corner $::corners {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
-
-remove_fillers
-global_route -start_incremental
 
 # Find a net of the plan, making it if its name is a new one
 proc eco_net {name} {
