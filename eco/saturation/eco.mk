@@ -72,7 +72,7 @@ SATURATION_STEPS = \
 saturation-eco: saturation-plan libs_fast
 	@RESULTS_DIR=$(SATURATION_RESULTS) $(STAGE) saturation_eco \
 	  "$(addprefix $(SATURATION_RESULTS)/,6_final.odb 6_final.def 6_final.spef 6_final.v reports/scan_chains.txt)" \
-	  "$(BACKEND) eco/saturation/eco.mk $(SCRIPTS)/eco_functional.tcl $(SCRIPTS)/eco_functional_pass.tcl $(SCRIPTS)/eco_frozen.tcl $(SCRIPTS)/eco_functional.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_route.tcl \
+	  "$(BACKEND) eco/saturation/eco.mk $(SCRIPTS)/eco_functional.tcl $(SCRIPTS)/spef_without.py $(SCRIPTS)/eco_functional_pass.tcl $(SCRIPTS)/eco_frozen.tcl $(SCRIPTS)/eco_functional.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_route.tcl \
 	   $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_check.tcl $(SATURATION_PLAN) $(SATURATION_START) $(RESULTS_DIR)/6_final.spef \
 	   $(RESULTS_DIR)/reports/scan_chains.txt" \
 	  "ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \

@@ -22,14 +22,8 @@ set start_cells [dict size $before]
 remove_fillers
 global_route -start_incremental
 
-# Time every net on the start database's parasitics, and each net that the patch changes on an estimate
-# The estimate comes first, so that the nets which the patch and repair change are estimated again.
-# The TX lanes are left out, as in the base flow's ECO passes.
+# Leave the TX lanes out of repair, as the base flow's ECO passes do
 leave_out_lanes
-estimate_parasitics -placement
-foreach corner $::corners {
-  read_spef -corner $corner $::env(ECO_START_SPEF)
-}
 
 # Find a net of the plan, making it if its name is a new one
 proc eco_net {name} {
@@ -314,6 +308,18 @@ foreach net [$block getNets] {
   }
 }
 set_dont_touch [get_nets $kept_nets]
+
+# Time the nets that the patch left alone on the start database's parasitics, and the others on estimates
+# Nets whose pins changed are left out of the SPEF, whose figures for them would be stale.
+set channel [open $results/${output}_touched_nets.txt w]
+puts $channel [join [dict keys $touched] "\n"]
+close $channel
+puts [exec python3 [file dirname [info script]]/spef_without.py $::env(ECO_START_SPEF) \
+  $results/${output}_touched_nets.txt $results/${output}_start.spef]
+estimate_parasitics -placement
+foreach corner $::corners {
+  read_spef -corner $corner $results/${output}_start.spef
+}
 report_corners ${output}_estimate_before
 repair_in_place $before $kept_nets [list \
   [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
