@@ -9,6 +9,50 @@ proc note_cells {} {
   return $cells
 }
 
+# Note the pins on every signal net
+proc note_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins "PIN/[$bterm getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# Return the signal nets that are new or whose pins changed since note_nets
+proc changed_nets {before_nets} {
+  set changed {}
+  dict for {name pins} [note_nets] {
+    if { ![dict exists $before_nets $name] || [dict get $before_nets $name] != $pins } {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Stop if a cell noted before is gone, unless it is named in the list
+proc check_no_cell_removed {before swept} {
+  set block [ord::get_db_block]
+  set allowed [dict create]
+  foreach name $swept {
+    dict set allowed $name 1
+  }
+  dict for {name -} $before {
+    if { [$block findInst $name] == "NULL" && ![dict exists $allowed $name] } {
+      utl::error FLW 71 "ECO: repair removed $name"
+    }
+  }
+}
+
 # Tell whether a cell's box overlaps another start cell
 proc overlaps_start_cell {inst before} {
   set box [$inst getBBox]
@@ -79,24 +123,17 @@ proc legalize_new_cells {before padding} {
   return [llength $movable]
 }
 
-# Repair in rounds: a start cell that outgrows its free sites is put back and kept out of the next round
-proc repair_in_place {before kept_nets steps} {
-  set kept_cells {}
+# Repair in rounds, putting back each start cell that outgrows its free sites, until repair grows none
+# Marking such cells dont_touch instead stops repair with an error where it would rewire their pins.
+proc repair_in_place {before steps} {
   for {set round 1} {$round <= 3} {incr round} {
-    if { [llength $kept_cells] > 0 } {
-      set_dont_touch [get_cells $kept_cells]
-    }
     foreach step $steps {
       {*}$step
-    }
-    if { [llength $kept_cells] > 0 } {
-      unset_dont_touch [get_cells $kept_cells]
     }
     set restored [restore_grown_cells $before]
     puts "ECO: repair round $round, [llength $restored] start cells put back to their size"
     if { [llength $restored] == 0 } {
       return
     }
-    set kept_cells [lsort -unique [concat $kept_cells $restored]]
   }
 }

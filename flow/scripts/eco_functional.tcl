@@ -298,19 +298,11 @@ foreach register [dict get $plan registers] {
 }
 
 # Size and buffer the new logic before routing
-# Nets that the patch left alone are kept as they are, and a start cell that repair resizes beyond the
-# free sites beside it is put back, so that no start cell moves. The ECO passes after routing repair
-# what extraction shows.
-set kept_nets {}
-foreach net [$block getNets] {
-  if { ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} } {
-    lappend kept_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $kept_nets]
-
-# Time the nets that the patch left alone on the start database's parasitics, and the others on estimates
-# Nets whose pins changed are left out of the SPEF, whose figures for them would be stale.
+# A start cell that repair resizes beyond the free sites beside it is put back, and no buffer is
+# removed, so that no start cell moves or goes. The ECO passes after routing repair what extraction
+# shows.
+# Time the nets that the patch left alone on the start database's parasitics, and the others on
+# estimates. Nets whose pins changed are left out of the SPEF, whose figures for them would be stale.
 set channel [open $results/${output}_touched_nets.txt w]
 puts $channel [join [dict keys $touched] "\n"]
 close $channel
@@ -321,12 +313,16 @@ foreach corner $::corners {
   read_spef -corner $corner $results/${output}_start.spef
 }
 report_corners ${output}_estimate_before
-repair_in_place $before $kept_nets [list \
+set nets_before [note_nets]
+repair_in_place $before [list \
   [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
-  [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000] \
+  [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffer_removal] \
   [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 report_corners ${output}_estimate_repaired
-unset_dont_touch [get_nets $kept_nets]
+check_no_cell_removed $before $swept
+foreach name [changed_nets $nets_before] {
+  touch [$block findNet $name]
+}
 
 # Legalize what repair added, and mark every net on a new or changed cell for routing
 set new_insts {}

@@ -1,7 +1,7 @@
 # Timing pass of a functional ECO on its routed database, in one mode
-# As the base flow's ECO pass (eco.tcl), except that no cell of the pass's input moves: a cell that
-# repair resizes beyond the free sites beside it is put back, and only the nets on new and resized
-# cells are routed again.
+# As the base flow's ECO pass (eco.tcl), except that no cell of the pass's input moves or goes: a cell
+# that repair resizes beyond the free sites beside it is put back, no buffer is removed, and only the
+# nets whose pins changed and the nets on new and resized cells are routed again.
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/eco_frozen.tcl
@@ -61,20 +61,25 @@ foreach corner $::corners {
 if { $mode == "func" } {
   set steps [list \
     [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
-    [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering] \
+    [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal] \
     [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5] \
-    [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering]]
+    [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffering -skip_buffer_removal]]
 } elseif { $mode == "hold" } {
   set steps [list [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 } else {
   set steps [list [list repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 }
-repair_in_place $before {} $steps
+set nets_before [note_nets]
+repair_in_place $before $steps
 report_corners ${output}_repaired
+check_no_cell_removed $before {}
 
 # Legalize what repair added, then route the nets on new and resized cells again
 set placed [legalize_new_cells $before 2]
 set rerouted [dict create]
+foreach name [changed_nets $nets_before] {
+  drop_wires [$block findNet $name] rerouted
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
