@@ -46,7 +46,10 @@ proc check_no_cell_removed {before swept} {
   foreach name $swept {
     dict set allowed $name 1
   }
-  dict for {name -} $before {
+  dict for {name cell} $before {
+    if { [string match FILLER* [lindex $cell 0]] } {
+      continue
+    }
     if { [$block findInst $name] == "NULL" && ![dict exists $allowed $name] } {
       utl::error FLW 71 "ECO: repair removed $name"
     }
@@ -108,7 +111,25 @@ proc legalize_new_cells {before padding} {
   foreach name $movable {
     dpl::set_padding_inst [$block findInst $name] $padding $padding
   }
+  set targets [dict create]
+  foreach name $movable {
+    dict set targets $name [[$block findInst $name] getLocation]
+  }
   detailed_placement
+  set worst 0
+  set total 0
+  foreach name $movable {
+    lassign [dict get $targets $name] x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set worst [expr {max($worst, $distance)}]
+    incr total $distance
+  }
+  if { [llength $movable] > 0 } {
+    set dbu [$block getDefUnits]
+    puts [format "ECO: %d cells legalized, moved %.1f um on average and %.1f um at most" [llength $movable] \
+      [expr {$total / double($dbu) / [llength $movable]}] [expr {$worst / double($dbu)}]]
+  }
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
       $inst setPlacementStatus PLACED
@@ -123,11 +144,13 @@ proc legalize_new_cells {before padding} {
   return [llength $movable]
 }
 
-# Repair in rounds, putting back each start cell that outgrows its free sites, until repair grows none
-# Marking such cells dont_touch instead stops repair with an error where it would rewire their pins.
-proc repair_in_place {before steps} {
+# Repair in rounds, putting back each start cell that outgrows its free sites
+# Later rounds run the steps of later_steps, which size no cell up, so that repair turns to buffers,
+# clones and threshold swaps where a start cell has no room. Marking such cells dont_touch instead
+# stops repair with an error where it would rewire their pins (ODB-0372).
+proc repair_in_place {before steps later_steps} {
   for {set round 1} {$round <= 3} {incr round} {
-    foreach step $steps {
+    foreach step [expr {$round == 1 ? $steps : $later_steps}] {
       {*}$step
     }
     set restored [restore_grown_cells $before]

@@ -314,9 +314,12 @@ foreach corner $::corners {
 }
 report_corners ${output}_estimate_before
 set nets_before [note_nets]
+set setup_moves vt_swap,swap,buffer,clone,split
 repair_in_place $before [list \
   [list repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)] \
   [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -skip_buffer_removal] \
+  [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5]] [list \
+  [list repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000 -sequence $setup_moves] \
   [list repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 report_corners ${output}_estimate_repaired
 check_no_cell_removed $before $swept

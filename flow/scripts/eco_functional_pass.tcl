@@ -69,8 +69,16 @@ if { $mode == "func" } {
 } else {
   set steps [list [list repair_timing -hold -hold_margin $::env(ECO_SHIFT_HOLD_MARGIN_PS) -max_buffer_percent 5]]
 }
+set later_steps {}
+foreach step $steps {
+  if { [lsearch -exact $step -setup] >= 0 } {
+    lappend later_steps [concat [lsearch -all -inline -not -exact $step -skip_buffering] -sequence vt_swap,swap]
+  } elseif { [lindex $step 0] == "repair_timing" } {
+    lappend later_steps $step
+  }
+}
 set nets_before [note_nets]
-repair_in_place $before $steps
+repair_in_place $before $steps $later_steps
 report_corners ${output}_repaired
 check_no_cell_removed $before {}
 
