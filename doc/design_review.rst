@@ -277,3 +277,120 @@ requirements and the changed sections of the plan.
      - minor
      - Hold repair at global route and in the ECO adds what routing needs.
      - hold buffers on memory inputs by stage (hold record, release 1.2)
+
+Review of the saturation count ECO
+----------------------------------
+
+The saturation count of release 1.3 (the specification's section TX saturation
+count and the plan's section Release 1.3: saturation count) was reviewed by one
+reviewer who had only the requirements, the changed specification and the ECO
+plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The outcome of a clipped word at the clearing write's edge pointed to
+       ``UNDERFLOWS``, for which the specification states no such rule, and
+       ``UNDERFLOWS`` can never read 2.
+     - moderate
+     - The specification states the rule on its own: after the write's edge
+       the count equals the clipped words launched at that edge.
+     - bench run ``saturation``: clears at edges that launch 0, 1 and 2
+       clipped words, each read back exactly
+   * - S2
+     - Edge-exact rules cannot be seen at the ports, since a write and a read
+       act at one core edge inside an APB access, and the count could rise an
+       edge late.
+     - moderate
+     - The specification ties the count to the edge of the lane register and
+       says what a read sees while the stream clips. The bench finds the
+       write's edge from ``CTRL.STREAM_EN`` and ``s_axis_tready``, and checks
+       the collisions at exact edges.
+     - bench run ``saturation`` (collisions); the bench's comment on the
+       ready timing that the calibration assumes
+   * - S3
+     - "Sample" could mean the accepted stream sample or one subcarrier word,
+       so one input whose eight products clip could count 1 or 8.
+     - minor
+     - The specification counts subcarrier words.
+     - bench run ``saturation``: each subcarrier alone, and patterns of several
+   * - S4
+     - A release 1.2 driver that writes ones to unused ``IRQ_ENABLE`` bits gets
+       an interrupt that it never clears, and ``ID`` does not tell the
+       releases apart.
+     - moderate
+     - The specification says that 0x0A8 answers without ``apb_pslverr`` only
+       in release 1.3, and what such a driver must write.
+     - bench run ``registers``: 0x0A8 readable and writable without error
+   * - S5
+     - A changed clock gate enable would go unseen if only register inputs were
+       compared, and a new register clocked by distance alone could land under
+       another register group's gate.
+     - serious
+     - Clock gates and memories count as registers when the plan looks for
+       changes. A new register takes its clock only from a leaf that drives a
+       register of its own clock net in the patched netlist, the gated matrix
+       clock for the clip flags, and the stage stops if there is none.
+     - equivalence and gate-level bench of ``signoff/bwf_saturation.toml``
+   * - S6
+     - The clip test reuses the layer-sum nets, which lie on the matrix's
+       worst paths, and repair could then resize and move frozen cells.
+     - serious
+     - Reuse stays, since the clip condition is tapped where each result is
+       formed. Repair puts back any start cell that it grows beyond its free
+       sites, removes no buffer, and legalizes only new cells, and the stage
+       stops if a start cell moves.
+     - ``[frozen]`` placement of the ECO sign-off; setup of the matrix paths
+       before and after in the ECO record
+   * - S7
+     - Cells with only new neighbours had no start place, and sixteen counter
+       flops could load one clock leaf.
+     - moderate
+     - Each new cell takes the mean place of its placed neighbours in rounds,
+       and a leaf takes at most four new registers.
+     - clock report of the ECO database (insertion and skew at SS and FF);
+       the ECO log of clock leaves
+   * - S8
+     - Routing again near the TX ports could move lane or forwarded clock wires
+       and use the M7 tracks that are kept free.
+     - moderate
+     - Only nets whose pins changed are routed again, plus nets at a pin that
+       the router cannot reach. The ECO sessions read the base routing layers.
+     - TX skew and lane reports and the design report (M7 reservation) of the
+       ECO database
+   * - S9
+     - New flops could pile onto one chain, and the chain report would be out
+       of date.
+     - moderate
+     - Each new flop joins the chain of its nearest register of the same
+       clock, and the chain report is traced again from the database.
+     - scan shift of the ECO database through every chain
+   * - S10
+     - The three-column logic of the change had no test.
+     - moderate
+     - The three-column test of the patched copy checks the count, the
+       interrupt and the zero-word cycles.
+     - ``tests/columns3/run.sh`` of the patched copy
+   * - S11
+     - The collisions and boundary cases had no named test.
+     - moderate
+     - The patched bench covers the sat16 boundary, 0xFFFE and 0xFFFF, the
+       clear and interrupt collisions, pilot words, a core reset and a random
+       workload against the model. RX and APB resets in mid-count are not
+       tested.
+     - bench runs ``saturation`` and ``saturation_workload``
+   * - S12
+     - The ECO sign-off had no targets of its own, and ``make signoff`` did not
+       build the ECO's views or run the project's checks on it.
+     - moderate
+     - ``signoff/bwf_saturation.toml`` has goals for cells moved, cells added
+       and nets routed again. ``make signoff`` applies the ECO, writes its
+       views and runs the own checks on the ECO database.
+     - ``make signoff`` (first run recorded in the ECO record)

@@ -131,3 +131,8 @@ sources.VSS = [
   ["M9", 273.024, 50.0],
   ["M9", 273.024, 100.0],
 ]
+
+# Release 1.2's final database, which make rebuilds from the frozen sources
+[frozen]
+start = "build/bwf/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
