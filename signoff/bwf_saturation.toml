@@ -136,3 +136,18 @@ sources.VSS = [
 [frozen]
 start = "build/bwf/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# Targets of the ECO, derived in its record
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Twice the synthesized difference (patched minus base synthesis, 490 cells)
+[[goal]]
+figure = "cells_added"
+max = 980
+
+# Three nets for each cell that the bound on added cells allows
+[[goal]]
+figure = "nets_rerouted"
+max = 2940
