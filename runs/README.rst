@@ -209,3 +209,23 @@ stage builds the forwarded-clock chains.
      - 0
      - 55,729 cells
      - signoff-08.rst, release-1.2.rst, hold-01.rst
+   * - eco-sat-01a
+     - release 1.3 ECO (5cd6b23 and working copy) on signoff-08's database, 8 threads
+     - patch routed; stopped in the first timing pass
+     - not judged
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - eco-saturation-01.rst
+   * - eco-sat-01b
+     - release 1.3 ECO (90251d2) on signoff-08's database, 8 threads
+     - ECO database; frozen and goals checks only
+     - +6.4 (ECO check, TX lanes left out)
+     - 0
+     - met in func and shift at SS and FF (FF func +10.2, shift +10.0)
+     - 0
+     - 0
+     - 459 cells added, 240 removed
+     - eco-saturation-01.rst

@@ -20,6 +20,22 @@ and what the top needs to close around the block is in
 
 ## Status
 
+**Release 1.3**, the TX saturation count and its interrupt (the
+specification's section TX saturation count), is an ECO on release 1.2's
+routed database and is not signed off yet. Release 1.2's sources and flow stay
+as they are, so `make` still rebuilds its database. The change is a set of
+patches in `eco/saturation/`, which `make saturation-copy` applies to a copy
+under `build/saturation/`, and `make saturation-eco` applies it to the routed
+database as a stage of its own (the plan, section Release 1.3: saturation
+count). `signoff/bwf_saturation.toml` signs the result off with the same limits
+and a `[frozen]` table, and `make signoff` now runs both configurations. The
+patched testbench passes on the patched RTL (15 of 15 runs, in CI), and so does
+the three-column test of the patched copy. The first runs of the ECO on
+signoff-08's database are in
+[runs/eco-saturation-01.rst](runs/eco-saturation-01.rst). The clean `make
+signoff`, the sign-off of the ECO database and its release run have not been
+run, so the table below is still release 1.2's.
+
 **Release 1.2** is built from commit cf77e3d. Its database is signoff-08: `make
 signoff THREADS=12 SIGNOFF_RUN_ARGS="--record -j 12"` of a clean clone of
 cf77e3d with an empty build folder, run once from start to end with no stop
@@ -122,8 +138,10 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage on the RTL through `signoff`, the flow through global placement, `signoff --early` on the placed database, and the floorplan check with its negative test |
-| `make signoff` | the flow to GDS and the hand-off views, the whole `signoff run`, and the own checks below; `SIGNOFF_RUN_ARGS=--record` renews runs/signoff.csv |
+| `make ci` | the test command: bench, mutants and coverage on the RTL through `signoff`, the flow through global placement, `signoff --early` on the placed database, the floorplan check with its negative test, and the release 1.3 patched copy's bench on its RTL |
+| `make signoff` | the flow to GDS and the whole `signoff run` of release 1.2's database, then the release 1.3 ECO, its GDS and hand-off views, `signoff run signoff/bwf_saturation.toml` and the own checks below on the ECO database; `SIGNOFF_RUN_ARGS` and `SATURATION_SIGNOFF_ARGS` take `--record`, which renews runs/signoff.csv |
+| `make saturation-copy` | the frozen sources copied to `build/saturation/` with the release 1.3 patches of `eco/saturation/` applied |
+| `make saturation-eco saturation-gds saturation-views` | the release 1.3 ECO on the final database of `build/bwf/`, written to `build/bwf_saturation/`, with its GDS and views in `build/views_saturation/` |
 | `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO repairs the routed database, and `ECO_REPAIR=0` leaves it as routed |
 | `make views` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin order in `build/views/` ([doc/integration.rst](doc/integration.rst)) |
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
@@ -132,13 +150,13 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `make hold-buffers` | hold buffers by stage and path class, per mode and corner, with each memory's input groups ([Hold buffers by path class](runs/hold-01.rst)); a stage database needs `REPORT_PARASITICS=placement` |
 | `make design-report-test four-state-test scan-shift-test skew-report-test floorplan-check-test lane-report-test integration-check-test eco-check-test` | each own check on a damaged input, where it must fail |
 | `make cone-report` | setup slack at SS of the register-write cone at placement, after the tree and at global route (`CONE_RESULTS`, `CONE_OUT`) |
-| `bash tests/columns3/run.sh` | the three-column build against its schedule |
+| `bash tests/columns3/run.sh` | the three-column build against its schedule; `bash build/saturation/tests/columns3/run.sh` runs the patched copy's |
 | `bash tests/strobe_gap/run.sh` | the strobe case of the specification's section Weights and beams |
 | `bash tests/tx_launch/negative.sh` | the bench's TX launch check on a copy with the lane registers on the falling edge, where it must fail |
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores. On a clean clone of 99fac7d with an empty HOME and an
+at 11 and 4 cores until release 1.3. On a clean clone of 99fac7d with an empty HOME and an
 otherwise empty environment, beside the `make signoff` run of 99fac7d, it
 passed all 5 steps in 22 minutes 5 seconds (bench, mutants and coverage
 1,325 s, flow to global placement 613 s, early sign-off 152 s). 266fea8
@@ -150,7 +168,12 @@ HOME passed 5 of 5 in 1,281 s, beside the release run of 1.1. A clean clone
 of de400c1 (release 1.2's flow with its records, before the release run's
 record) with an empty HOME passed 5 of 5 in 1,145 s, beside the release run
 of 1.2. The
-mutants check, most of it one compile on one core, sets the time.
+mutants check, most of it one compile on one core, sets the time. Since the
+release 1.3 patched bench joined, the function checks take 9 cores, the flow
+4 and the patched bench 2, side by side: a clean clone of 88feb8f with an
+empty HOME passed 6 of 6 in 1,101 s (bench, mutants and coverage
+1,101 s, flow 546 s, patched bench 879 s). Run after the flow instead, the
+patched bench had taken a clean clone of ab67657 to 1,539 s.
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count. On this machine, a stage given
