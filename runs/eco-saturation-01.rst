@@ -189,12 +189,51 @@ parasitics, constrained, exceptions, sdc) in 592 s:
 The tightest setup is still the TX lanes against their clocks. The worst
 ``core_clk`` path of the matrix was not reported separately in this run.
 
+The project's clock, TX skew and design reports on the same database (``make
+clock-report tx-skew-report design-report`` with ``RESULTS_DIR`` set to it)
+all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO database (eco-sat-01b)
+     - signoff-08 (release 1.2)
+   * - ``core_clk`` insertion and skew, SS
+     - 329.8 and 53.9 ps
+     - 330.4 and 54.6 ps
+   * - ``core_clk`` insertion and skew, FF
+     - 221.3 and 33.8 ps
+     - 221.1 and 33.8 ps
+   * - ``rx_clk`` insertion and skew, SS / FF
+     - 88.8 and 4.0 / 57.9 and 4.3 ps
+     - 88.8 and 4.0 / 57.9 and 4.3 ps
+   * - TX window, worst side, SS
+     - 2.3 ps
+     - 2.3 ps
+   * - lane to lane skew SS / FF
+     - 4.8 / 2.9 ps
+     - 4.8 / 2.9 ps
+   * - RX capture margin SS / FF
+     - 112.9 / 135.7 ps
+     - 112.9 / 135.7 ps
+   * - utilization outside the macros
+     - 31.53%
+     - -
+   * - SLVT share
+     - 1.96% (1,096 of 55,948 cells)
+     - -
+   * - M7 reservation
+     - 34.46% of the core width
+     - -
+
 Not run yet
 -----------
 
 - ``make saturation-gds saturation-views``, the full ``signoff run`` of the
   ECO database (equivalence, gate simulation, DRC, LVS, power and IR among
-  them), its release run, and the own checks on it.
+  them), its release run, and the scan shift, four-state, lane and
+  integration checks on it.
 - A second run of the stage for the MD5 comparison: it was started at 8
   threads and matched the first up to the patch's first route (4,396
   violations after the first iteration in both), then stopped to free the
