@@ -69,14 +69,17 @@ SATURATION_STEPS = \
   ECO_MODE=func SDC_FILE=$(SDC_FUNC) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl && \
   ECO_MODE=shift SDC_FILE=$(SDC_FLOW_SHIFT) ECO_OUTPUT=6_final $(OPENROAD) $(SCRIPTS)/eco_check.tcl
 
+# The ECO's own thread count, whatever THREADS the base flow ran at, so that its database repeats
+SATURATION_THREADS = 8
+
 saturation-eco: saturation-plan libs_fast
 	@RESULTS_DIR=$(SATURATION_RESULTS) $(STAGE) saturation_eco \
 	  "$(addprefix $(SATURATION_RESULTS)/,6_final.odb 6_final.def 6_final.spef 6_final.v reports/scan_chains.txt)" \
 	  "$(BACKEND) eco/saturation/eco.mk $(SCRIPTS)/eco_functional.tcl $(SCRIPTS)/spef_without.py $(SCRIPTS)/eco_functional_pass.tcl $(SCRIPTS)/eco_frozen.tcl $(SCRIPTS)/eco_functional.sh $(SCRIPTS)/extract.tcl $(SCRIPTS)/eco_route.tcl \
 	   $(SCRIPTS)/eco_retry.tcl $(SCRIPTS)/eco_check.tcl $(SATURATION_PLAN) $(SATURATION_START) $(RESULTS_DIR)/6_final.spef \
 	   $(RESULTS_DIR)/reports/scan_chains.txt" \
-	  "ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM)" \
-	  -- env RESULTS_DIR=$(SATURATION_RESULTS) bash -c "$(SATURATION_STEPS)"
+	  "ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SHIFT_HOLD_MARGIN_PS=$(ECO_SHIFT_HOLD_MARGIN_PS) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_NEIGHBOUR_UM=$(ECO_NEIGHBOUR_UM) THREADS=$(SATURATION_THREADS)" \
+	  -- env RESULTS_DIR=$(SATURATION_RESULTS) THREADS=$(SATURATION_THREADS) bash -c "$(SATURATION_STEPS)"
 
 # Layout stream and hand-off views of the ECO database
 SATURATION_VIEWS_DIR = $(BUILD_DIR)/views_saturation
