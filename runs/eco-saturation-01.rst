@@ -254,6 +254,66 @@ all passed:
      - 34.46% of the core width
      - -
 
+Full sign-off of eco-sat-01b's database
+---------------------------------------
+
+``signoff run signoff/bwf_saturation.toml -j 4`` ran on eco-sat-01b's
+database from the development checkout at 790fd36 (its GDS streamed with the
+flow's script by hand, since its ECO stamp predates 790fd36), beside the clean
+run's flow, and ended after 8,950 s with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bwf_saturation (not signed off): 27 passed; failed: rtl, record;
+     not applicable: lock, antenna, rebuilt, levels, faults
+
+- lock is not applicable there only because that checkout does not lie beside
+  the lock; record failed because runs/signoff.csv has no row for
+  bwf_saturation until a run with ``--record``.
+- rtl failed on four registers, "next states differ from the RTL":
+  ``cal.correlator.word_valid``, ``cal.correlator.window_valid``,
+  ``rx.write_gray[2]`` and ``rx.write_gray[3]``. The patch does not touch the
+  correlator or the RX FIFO; their RTL is byte-identical to release 1.2's, and
+  their cells and connections in the ECO's netlist are those of signoff-08.
+  The check's folder shows a first attempt on the RTL as written (started
+  13:08) and a second on an optimised reading (started 15:14), which gave the
+  failure and paired none of the three ``word_valid`` bits although both sides
+  name them alike. The same check alone on the same database and RTL
+  (``--only rtl -j 2``, 354 s) passed 7 of 7, with the one point that rests on
+  random runs that signoff-08 had (``cal.solver.response_size[17]``). The
+  check's outcome thus depends on the load it runs under; this is listed as a
+  weakness, and the clean run's result is the one that counts.
+- Every other check passed: bench 15 of 15, gate simulation 20 of 20, equiv 6
+  of 6 (6,501 registers against the patched synthesis), frozen 7 of 7, LVS, DRC
+  (0 violations), routing, grid, IR, power, the timing group, coverage (99.73%
+  of lines, 98.58% of branches) and mutants (29 of 30, 16 of 20 in control,
+  with the same five survivors as signoff-08, all in logic the patch does not
+  touch).
+
+The worst setup paths at SS on eco-sat-01b's database, from OpenROAD on its
+SPEF with the TX lanes left out (as the flow's ECO check does):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint group
+     - ECO database
+     - signoff-08
+   * - matrix (worst ``core_clk`` path of signoff-08)
+     - +37.8 ps, ``columns[0].column.qi_sum_q[16]``
+     - +39.2 ps, the same path
+   * - ``apb.read_data`` (the read path that gains 0x0A8)
+     - +6.4 ps, ``read_data[15]`` from ``access_index[0]``
+     - +60.1 ps
+   * - new flops: lane clip flags, TX clip flags, count, IRQ bit
+     - +200.8, +565.3, +37.2, +467.2 ps; hold at FF +28.5 ps or more
+     - -
+
+The clip flags keep the matrix's setup paths within 1.5 ps of their slack;
+the worst ``core_clk`` path is now the APB read path at +6.4 ps, below the
+15 ps to which repair aims but met, and the TX lanes stay the tightest paths
+of the block (+2.3 ps).
+
 Not run yet
 -----------
 
