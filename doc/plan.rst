@@ -434,12 +434,14 @@ writes its own in ``build/bwf_saturation/``.
 7. Only the nets whose pins changed are routed again. A pin that the router
    cannot reach, or a short with an untouched wire, has the nets there routed
    again in a new session.
-8. The base flow's ECO passes repair functional setup and hold, then hold,
-   then shift hold, on extracted parasitics with the base margins (15 ps
-   setup, 10 ps hold), and add no timing exception.
+8. The ECO's own timing passes, made like the base flow's but moving and
+   removing no cell of the database they start from, repair functional setup
+   and hold, then hold, then shift hold, on extracted parasitics with the
+   base margins (15 ps setup, 10 ps hold), and add no timing exception.
 
-The stage runs at a fixed thread count, and two runs give the same database.
-``signoff/bwf_saturation.toml`` signs it off with the same limits, the
-patched copy's design description and testbench, and a ``[frozen]`` table
-that holds ports, pins, pin order, outline, placement and clock tree to
-release 1.2's final database.
+The stage runs at 8 threads whatever ``THREADS`` is, and two runs gave the
+same database (eco-sat-01b and signoff-09). ``signoff/bwf_saturation.toml``
+signs it off with the same limits, the patched copy's design description and
+testbench, and a ``[frozen]`` table that holds ports, pins, pin order,
+outline, placement and clock tree to release 1.2's final database, with the
+new flops and the swept gates listed by name under ``except``.

@@ -221,7 +221,9 @@ stage builds the forwarded-clock chains.
      - eco-saturation-01.rst
    * - eco-sat-01b
      - release 1.3 ECO (90251d2) on signoff-08's database, 8 threads
-     - ECO database; frozen and goals checks only
+     - ECO database; frozen and goals, timing, then the full sign-off from
+       790fd36 (27 passed; rtl failed once under load and passed alone;
+       record had no row yet)
      - +6.4 (ECO check, TX lanes left out)
      - 0
      - met in func and shift at SS and FF (FF func +10.2, shift +10.0)
@@ -229,3 +231,17 @@ stage builds the forwarded-clock chains.
      - 0
      - 459 cells added, 240 removed
      - eco-saturation-01.rst
+   * - signoff-09
+     - make signoff of a clean clone of 790fd36, 12 threads (ECO at 8), run
+       once to its end
+     - release 1.2's database rebuilt byte-identical and signed off (SIGNOFF
+       PASS); the ECO database byte-identical to eco-sat-01b's, its GDS,
+       views, sign-off run, own checks and release run; release 1.3
+     - +2.3 (sign-off, TX lanes); worst core_clk +6.4 (APB read path),
+       matrix +37.8
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +10.1, func +8.3)
+     - 0
+     - 0
+     - 55,948 cells
+     - signoff-09.rst, release-1.3.rst, eco-saturation-01.rst

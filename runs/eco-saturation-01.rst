@@ -6,8 +6,8 @@ to signoff-08's final database, the database of release 1.2, which a clean
 build of cf77e3d gave and which every later build of the frozen sources
 repeats. They ran from a separate checkout with ``SATURATION_BASE_DEPS`` empty,
 so that ``make saturation-eco`` started from that database instead of building
-it again. They are development runs: the clean ``make signoff`` that the ECO
-needs, its sign-off and its release run are still to come.
+it again. They are development runs; the clean ``make signoff`` of the ECO, signoff-09,
+follows in the last section.
 
 Patch
 -----
@@ -314,15 +314,60 @@ the worst ``core_clk`` path is now the APB read path at +6.4 ps, below the
 15 ps to which repair aims but met, and the TX lanes stay the tightest paths
 of the block (+2.3 ps).
 
-Not run yet
------------
+Clean run (signoff-09)
+----------------------
 
-- ``make saturation-gds saturation-views``, the full ``signoff run`` of the
-  ECO database (equivalence, gate simulation, DRC, LVS, power and IR among
-  them), its release run, and the scan shift, four-state, lane and
-  integration checks on it.
-- A second run of the stage for the MD5 comparison: it was started at 8
-  threads and matched the first up to the patch's first route (4,396
-  violations after the first iteration in both), then stopped to free the
-  cores for CI.
-- The clean ``make signoff`` of the ECO commit, which the release needs.
+``make signoff`` of a clean clone of 790fd36 (signoff-09.rst) rebuilt
+signoff-08's database byte for byte and ran the ECO stage on it at 8 threads
+in 6,857 s, beside the base configuration's sign-off run (the whole base flow:
+7,438 s at 12 threads). The plan, the patched synthesis and the ECO's final
+database are byte-identical to eco-sat-01b's: MD5 of ``6_final.odb``
+dcfa240707570e5d27ccaf22e3e1ffd9 in both runs, so the stage repeats at its
+pinned thread count.
+
+``signoff run signoff/bwf_saturation.toml --record -j 7`` on that database
+gave SIGNOFF PASS (29 checks, frozen 7 of 7 and goals 6 of 6 among them, rtl
+7 of 7). Before and after, from signoff-08 and signoff-09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-08
+     - signoff-09 ECO database
+   * - synthesized cells, cell area
+     - 54,129, 7,794 um²
+     - 54,619, 7,824 um²
+   * - cells added, resized, removed, moved; nets routed again
+     - -
+     - 459, 48, 240, 0; 1,577
+   * - func setup SS / TT / FF
+     - +2.3 / +6.3 / +7.6 ps
+     - +2.3 / +6.3 / +7.6 ps
+   * - func hold SS / TT / FF
+     - +3.7 / +10.7 / +8.2 ps
+     - +3.6 / +10.7 / +8.3 ps
+   * - shift setup SS / TT / FF
+     - +804.1 / +859.4 / +888.5 ps
+     - +805.0 / +860.2 / +888.4 ps
+   * - shift hold SS / TT / FF
+     - +16.4 / +17.8 / +10.1 ps
+     - +17.6 / +18.0 / +10.1 ps
+   * - TX window SS / FF, lane to lane skew SS / FF
+     - 2.3 / 7.6 ps, 4.8 / 2.9 ps
+     - 2.3 / 7.6 ps, 4.8 / 2.9 ps
+   * - RX capture margin SS / FF
+     - 112.9 / 135.7 ps
+     - 112.9 / 135.7 ps
+   * - power at TT on the workload
+     - 134.697 mW (14.899 mW outside the memories)
+     - 134.756 mW (14.957 mW)
+   * - static IR drop, worst rail
+     - 2.52% (17.66 mV)
+     - 2.53% (17.69 mV)
+
+The own checks on the ECO database passed except the integration check at
+SS, which fails as in release 1.2 (signoff/pending). Still open: the swept
+gates under ``except`` (section Frozen layout), chain 0's 454 flops, the APB
+read path at +6.4 ps below the repair's 15 ps aim, and ``make hold-buffers``,
+not run on the ECO database.
