@@ -29,7 +29,23 @@ What was run
 Release run
 -----------
 
-The release run had not ended at this commit.
+``signoff run signoff/bwf_saturation.toml --release -j 7`` started at 18:23
+and ended in 4,985 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS bwf_saturation: 30 passed; not applicable: antenna, rebuilt,
+     levels, faults
+
+Under the release bars every check passed: lock, size, structure, design,
+frozen (7 of 7), parasitics, electrical, slack, corners, lvs, grid,
+placement, crossings, equiv, exceptions, constrained, clocks, sdc, bench (15
+of 15), macros, coverage, power, routing, ir, gatesim (20 of 20), rtl (7 of
+7), drc, mutants, goals (6 of 6), and record (20 of 20 figures within their
+bound of runs/signoff.csv, whose bwf_saturation rows step 1 wrote in that
+checkout). Its figures are those of step 1's sign-off run, which
+signoff-09.rst and the README's table give. A clean clone of 7f89ab5 with an
+empty HOME passed ``.ci/run`` (6 of 6, 1,159 s) beside it.
 
 Hand-off views
 --------------

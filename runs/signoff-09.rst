@@ -20,7 +20,7 @@ threads whatever ``THREADS`` is), signed the ECO database off with
 signoff/bwf_saturation.toml, ran the project's own checks on the ECO
 database and wrote its views. ``signoff run signoff/bwf_saturation.toml
 --release -j 7`` then ran in the same checkout on the same database, with its
-own output folder (release-1.3.rst).
+own output folder, and gave SIGNOFF PASS (30 checks; release-1.3.rst).
 
 Stage times of the base flow: synthesis 73 s, floorplan and grid 117 s,
 global placement 246 s, placement 59 s, tree 370 s, shift hold 84 s, global

@@ -43,8 +43,9 @@ all but the integration check passed (clock report, TX skew report, design
 report, scan shift through all 16 chains with the 23 new flops, lane report,
 four-state); the integration check fails at SS as in release 1.2, so `make
 signoff` ends with "10 passed, 1 failed" and a non-zero exit status. The
-release run of signoff/bwf_saturation.toml on the same database had not ended
-at this commit.
+release run, `signoff run signoff/bwf_saturation.toml --release` on the same
+database, gave **SIGNOFF PASS** (30 checks, record 20 of 20). Release 1.3 is
+signed off with the integration check's row still open, as in release 1.2.
 The ECO record is [runs/eco-saturation-01.rst](runs/eco-saturation-01.rst),
 the release record [runs/release-1.3.rst](runs/release-1.3.rst).
 
@@ -203,7 +204,9 @@ release 1.3 patched bench joined, the function checks take 9 cores, the flow
 4 and the patched bench 2, side by side: a clean clone of 88feb8f with an
 empty HOME passed 6 of 6 in 1,101 s (bench, mutants and coverage
 1,101 s, flow 546 s, patched bench 879 s). Run after the flow instead, the
-patched bench had taken a clean clone of ab67657 to 1,539 s.
+patched bench had taken a clean clone of ab67657 to 1,539 s. A clean clone of
+7f89ab5 (release 1.3's records) with an empty HOME passed 6 of 6 in 1,159
+s, beside the release run of 1.3 (flow 552 s, patched bench 962 s).
 
 A stage reruns only when the content of one of its inputs changes. `THREADS`
 (default 8) pins the thread count. On this machine, a stage given
