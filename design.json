@@ -75,7 +75,9 @@
       "+test=rx",
       "+test=apb_reset",
       "+test=core_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=saturation",
+      "+test=saturation_workload"
     ]
   },
   "spec": "doc/interface.rst",

@@ -146,6 +146,9 @@ module bwf #(
   wire         live_valid;
   wire         swap_done;
   wire [31:0]  lane0_word;
+  wire         lane0_clip;
+  wire         lane1_clip;
+  wire [1:0]   saturations;
   wire [31:0]  lane1_word;
   wire         datapath_busy;
   wire         select_frame_start;
@@ -204,7 +207,9 @@ module bwf #(
     .sample_data(sample_data),
     .weights(weights),
     .lane0_word(lane0_word),
-    .lane1_word(lane1_word)
+    .lane1_word(lane1_word),
+    .lane0_clip(lane0_clip),
+    .lane1_clip(lane1_clip)
   );
 
   // Output select and TX lanes
@@ -217,6 +222,8 @@ module bwf #(
     .sample_valid(sample_valid),
     .lane0_word(lane0_word),
     .lane1_word(lane1_word),
+    .lane0_clip(lane0_clip),
+    .lane1_clip(lane1_clip),
     .pilot_on(pilot_on),
     .pilot_lane0(pilot_lane0),
     .pilot_lane1(pilot_lane1),
@@ -228,7 +235,8 @@ module bwf #(
     .tx_fclk0(tx_fclk0),
     .tx_fclk1(tx_fclk1),
     .datapath_busy(datapath_busy),
-    .select_frame_start(select_frame_start)
+    .select_frame_start(select_frame_start),
+    .saturations(saturations)
   );
 
   // Codebook and refold
@@ -393,7 +401,8 @@ module bwf #(
     .cal_abort(cal_abort),
     .cal_floor_event(cal_floor_event),
     .underflow(underflow),
-    .rx_error(rx_error)
+    .rx_error(rx_error),
+    .saturations(saturations)
   );
 
 endmodule

@@ -73,7 +73,8 @@ module bwf_apb #(
   input  wire         cal_abort,
   input  wire         cal_floor_event,
   input  wire         underflow,
-  input  wire         rx_error
+  input  wire         rx_error,
+  input  wire [1:0]   saturations
 );
 
   localparam [2:0] APB_SETTLE   = 3'd0;
@@ -212,7 +213,7 @@ module bwf_apb #(
   reg        access_write;
   reg        access_fault;
   reg        access_performs;
-  reg [17:0] access_select;
+  reg [18:0] access_select;
   reg [5:0]  access_index;
   reg [31:0] access_data;
 
@@ -239,7 +240,7 @@ module bwf_apb #(
   // Decode the address
   wire [5:0] index = request_address[7:2];
   wire       page_zero = request_address[15:8] == 8'd0;
-  wire       mapped = page_zero & ((index <= 6'd9) | ((index >= 6'd16) & (index <= 6'd41)) | ((index >= 6'd48) & (index <= 6'd55)));
+  wire       mapped = page_zero & ((index <= 6'd9) | ((index >= 6'd16) & (index <= 6'd42)) | ((index >= 6'd48) & (index <= 6'd55)));
 
   // The access is decoded from the held request, and the decode is captured with the access, so
   // that the strobes of the execute cycle come from registers and not from a decode of the captured
@@ -268,8 +269,10 @@ module bwf_apb #(
   localparam SELECT_RX_ERRORS  = 15;
   localparam SELECT_CORRECTION = 16;
   localparam SELECT_COMMAND    = 17;
+  localparam SELECT_SATURATIONS = 18;
 
-  wire [17:0] request_select = {18{request_performs}} & {
+  wire [18:0] request_select = {19{request_performs}} & {
+    index == 6'd42,
     index == 6'd5,
     index[5:3] == 3'b110,
     index == 6'd41,
@@ -294,7 +297,7 @@ module bwf_apb #(
   wire [2:0] command_code = access_data[2:0];
   wire command_waits = command_code >= 3'd2;
   wire write_strobe = execute & access_performs;
-  wire [17:0] write_select = {18{execute}} & access_select;
+  wire [18:0] write_select = {19{execute}} & access_select;
 
   // Run the core access state machine
   always @(posedge core_clk) begin
@@ -366,7 +369,7 @@ module bwf_apb #(
   // Configuration registers
   wire config_clock;
   reg  [1:0]  control;
-  reg  [6:0]  irq_enable;
+  reg  [7:0]  irq_enable;
   reg  [7:0]  row_register;
   reg  [8:0]  pilot_register;
   reg  [7:0]  mask_register;
@@ -385,7 +388,7 @@ module bwf_apb #(
   always @(posedge config_clock) begin
     if (core_reset) begin
       control <= 2'd0;
-      irq_enable <= 7'd0;
+      irq_enable <= 8'd0;
       row_register <= 8'd0;
       pilot_register <= 9'd0;
       mask_register <= 8'd0;
@@ -398,7 +401,7 @@ module bwf_apb #(
         control <= access_data[1:0];
       end
       if (access_select[SELECT_IRQ_ENABLE]) begin
-        irq_enable <= access_data[6:0];
+        irq_enable <= access_data[7:0];
       end
       if (access_select[SELECT_ROW]) begin
         row_register <= access_data[7:0];
@@ -454,13 +457,14 @@ module bwf_apb #(
   assign correction_index = access_index[2:0];
 
   // Interrupt status, set by events and cleared by writing one
-  reg  [6:0] irq_status;
-  wire [6:0] irq_events = {rx_error, underflow, cal_floor_event, cal_abort, cal_update, swap_done, refold_done};
-  wire [6:0] irq_clear = write_select[SELECT_IRQ_STATUS] ? access_data[6:0] : 7'd0;
+  reg  [7:0] irq_status;
+  wire       saturation = |saturations;
+  wire [7:0] irq_events = {saturation, rx_error, underflow, cal_floor_event, cal_abort, cal_update, swap_done, refold_done};
+  wire [7:0] irq_clear = write_select[SELECT_IRQ_STATUS] ? access_data[7:0] : 8'd0;
 
   always @(posedge core_clk) begin
     if (core_reset) begin
-      irq_status <= 7'd0;
+      irq_status <= 8'd0;
       irq_level <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -501,6 +505,23 @@ module bwf_apb #(
     end
   end
 
+  // Clipped TX samples, up to two a cycle, saturating at 0xFFFF, cleared by any write
+  // A write that clears the count keeps the samples of its own cycle.
+  reg  [15:0] saturation_count;
+  wire [1:0]  saturation_step = {1'b0, saturations[0]} + {1'b0, saturations[1]};
+  wire [16:0] saturation_sum = {1'b0, saturation_count} + {15'd0, saturation_step};
+  wire        saturation_clear = write_select[SELECT_SATURATIONS];
+
+  always @(posedge core_clk) begin
+    if (core_reset) begin
+      saturation_count <= 16'd0;
+    end else if (saturation_clear) begin
+      saturation_count <= {14'd0, saturation_step};
+    end else begin
+      saturation_count <= saturation_sum[16] ? 16'hffff : saturation_sum[15:0];
+    end
+  end
+
   // Select the read data
   wire [31:0] status_word = {8'd0, calibrated, 5'd0, cal_next, 1'b0, rx_running, cal_busy, refold_queued, swap_pending, refold_busy, live_valid, live_bank};
   wire [31:0] correction_word = corrections[32 * access_index[2:0] +: 32];
@@ -511,8 +532,8 @@ module bwf_apb #(
       6'd0: register_word = {24'h425701, COLUMNS[7:0]};
       6'd1: register_word = {30'd0, control};
       6'd2: register_word = status_word;
-      6'd3: register_word = {25'd0, irq_status};
-      6'd4: register_word = {25'd0, irq_enable};
+      6'd3: register_word = {24'd0, irq_status};
+      6'd4: register_word = {24'd0, irq_enable};
       6'd6: register_word = {24'd0, row_register};
       6'd7: register_word = {23'd0, pilot_register};
       6'd8: register_word = pilot_stage[31:0];
@@ -527,6 +548,7 @@ module bwf_apb #(
       6'd39: register_word = {16'd0, abort_count};
       6'd40: register_word = {16'd0, underflow_count};
       6'd41: register_word = {16'd0, rx_error_count};
+      6'd42: register_word = {16'd0, saturation_count};
       default: begin
         if (access_index[5:4] == 2'b01) begin
           register_word = {8'd0, stage_read_data};

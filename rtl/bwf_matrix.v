@@ -11,7 +11,9 @@ module bwf_matrix #(
   input  wire [63:0]  sample_data,
   input  wire [383:0] weights,
   output wire [31:0]  lane0_word,
-  output wire [31:0]  lane1_word
+  output wire [31:0]  lane1_word,
+  output wire         lane0_clip,
+  output wire         lane1_clip
 );
 
   // Layer constants of the Baugh-Wooley rows of two columns, with the rounding term
@@ -98,6 +100,23 @@ module bwf_matrix #(
       end else begin
         layer_sum = {high[0], low[25:11]};
       end
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Tell whether the layer sum is clipped: the same test as in layer_sum, taken apart so that the
+  // flag can be registered beside the word without adding to the word's own path
+  /* verilator lint_off UNUSEDSIGNAL */
+  function layer_clips;
+    input [59:0] vectors;
+    reg   [26:0] low;
+    reg   [3:0]  high0;
+    reg   [3:0]  high1;
+    begin
+      low = {1'b0, vectors[55:30]} + {1'b0, vectors[25:0]};
+      high0 = vectors[59:56] + vectors[29:26];
+      high1 = vectors[59:56] + vectors[29:26] + 4'd1;
+      layer_clips = low[26] ? ((high1 != 4'b0000) && (high1 != 4'b1111)) : ((high0 != 4'b0000) && (high0 != 4'b1111));
     end
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -337,15 +356,21 @@ module bwf_matrix #(
       wire [31:0] pair_word = {layer_sum(pair_i_q), layer_sum(pair_q_q)};
       wire [31:0] single_word = {layer_sum(single_i_q), layer_sum(single_q_q)};
 
-      // Keep each subcarrier until its word is selected
+      wire pair_clip = layer_clips(pair_i_q) | layer_clips(pair_q_q);
+      wire single_clip = layer_clips(single_i_q) | layer_clips(single_q_q);
+
+      // Keep each subcarrier until its word is selected, with its clip flag
       reg [31:0] result_q [0:7];
+      reg [7:0]  result_clip_q;
 
       for (c = 0; c < 8; c = c + 1) begin : results
         always @(posedge matrix_clk) begin
           if (pair_write_q[c]) begin
             result_q[c] <= pair_word;
+            result_clip_q[c] <= pair_clip;
           end else if (single_write_q[c]) begin
             result_q[c] <= single_word;
+            result_clip_q[c] <= single_clip;
           end
         end
       end
@@ -365,6 +390,8 @@ module bwf_matrix #(
 
       assign lane0_word = lane0;
       assign lane1_word = lane1;
+      assign lane0_clip = |(result_clip_q[3:0] & lane0_select_q);
+      assign lane1_clip = |(result_clip_q[7:4] & lane1_select_q);
 
     end else begin : four
 
@@ -449,8 +476,19 @@ module bwf_matrix #(
         lane1_q <= {layer_sum(lane1_i_q), layer_sum(lane1_q_q)};
       end
 
+      // Flag each word whose I or Q part was clipped, in a register of its own beside the word
+      reg lane0_clip_q;
+      reg lane1_clip_q;
+
+      always @(posedge matrix_clk) begin
+        lane0_clip_q <= layer_clips(lane0_i_q) | layer_clips(lane0_q_q);
+        lane1_clip_q <= layer_clips(lane1_i_q) | layer_clips(lane1_q_q);
+      end
+
       assign lane0_word = lane0_q;
       assign lane1_word = lane1_q;
+      assign lane0_clip = lane0_clip_q;
+      assign lane1_clip = lane1_clip_q;
 
     end
   endgenerate

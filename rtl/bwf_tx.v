@@ -8,6 +8,8 @@ module bwf_tx #(
   input  wire        sample_valid,
   input  wire [31:0] lane0_word,
   input  wire [31:0] lane1_word,
+  input  wire        lane0_clip,
+  input  wire        lane1_clip,
   input  wire        pilot_on,
   input  wire [31:0] pilot_lane0,
   input  wire [31:0] pilot_lane1,
@@ -19,7 +21,8 @@ module bwf_tx #(
   output wire        tx_fclk0,
   output wire        tx_fclk1,
   output wire        datapath_busy,
-  output wire        select_frame_start
+  output wire        select_frame_start,
+  output wire [1:0]  saturations
 );
 
   localparam DEPTH = (COLUMNS == 3) ? 9 : 7;
@@ -64,6 +67,20 @@ module bwf_tx #(
       select_frame_q <= frame_first;
     end
   end
+
+  // Flag the data words that the select takes and whose sample was clipped
+  // Zero words, pilot words and words during a reset carry no flag.
+  reg [1:0] clip_q;
+
+  always @(posedge clk) begin
+    if (reset || pilot_on) begin
+      clip_q <= 2'b00;
+    end else begin
+      clip_q <= {lane1_clip & word_valid, lane0_clip & word_valid};
+    end
+  end
+
+  assign saturations = clip_q;
 
   // Launch the lanes
   // Each group keeps its own frame register, beside its lanes

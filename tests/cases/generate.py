@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 # Kalymnos-BWF testbench cases
 
+import cmath
+import math
 import os
 import random
 import sys
@@ -41,6 +43,159 @@ def edge_pair(generator, bits):
     high = (1 << (bits - 1)) - 1
     choices = [low, low + 1, -1, 0, 1, high - 1, high]
     return (generator.choice(choices), generator.choice(choices))
+
+
+# Saturation cases
+# Subcarrier k turns its samples by an angle of its own, with the lane pair of a word cycle next to each other, so that
+# the angle of the sample chooses which subcarriers reach full scale.
+
+def saturation_angle(k):
+    return math.radians(22.5 * (k & 3) + (11.25 if k >= 4 else 0.0))
+
+
+def saturation_row():
+    weights = [(0, 0)] * 16
+    for k in range(8):
+        turn = cmath.rect(2047, saturation_angle(k))
+        weight = (int(round(turn.real)), int(round(turn.imag)))
+        weights[model.weight_index(0, k)] = weight
+        weights[model.weight_index(1, k)] = weight
+    return model.pack_row(weights)
+
+
+def clamp16(value):
+    return max(-32768, min(32767, value))
+
+
+def layer_pair(total):
+    # Split a complex sum into two layer samples of about half each
+    x1 = (clamp16(int(total.real) // 2), clamp16(int(total.imag) // 2))
+    x0 = (clamp16(int(round(total.real)) - x1[0]), clamp16(int(round(total.imag)) - x1[1]))
+    return x0, x1
+
+
+def tdata_of(x0, x1):
+    return model.pack_pair(x0, 16) | model.pack_pair(x1, 16) << 32
+
+
+def part_result(x0, x1, row, k, part):
+    weights = model.unpack_row(row)
+    w0 = weights[model.weight_index(0, k)]
+    w1 = weights[model.weight_index(1, k)]
+    p0 = model.cmul(x0, w0)
+    p1 = model.cmul(x1, w1)
+    return (p0[part] + p1[part] + 1024) >> 11
+
+
+def part_clips(tdata, row):
+    x0 = model.unpack_pair(tdata, 16)
+    x1 = model.unpack_pair(tdata >> 32, 16)
+    weights = model.unpack_row(row)
+    flags_i = 0
+    flags_q = 0
+    for k in range(8):
+        clip_i, clip_q = model.matrix_clips(x0, x1, weights[model.weight_index(0, k)], weights[model.weight_index(1, k)])
+        flags_i |= int(clip_i) << k
+        flags_q |= int(clip_q) << k
+    return flags_i, flags_q
+
+
+def tune(row, k, part, turn, target):
+    # Grow the sample along the turn to just short of the target, then move one part of layer 0 a unit at a time
+    sign = 1 if target > 0 else -1
+    for magnitude in range(30000, 40000, 4):
+        x0, x1 = layer_pair(cmath.rect(magnitude, turn - saturation_angle(k)))
+        if (part_result(x0, x1, row, k, part) - target) * sign >= -8:
+            break
+    x0 = list(x0)
+    for _ in range(400):
+        value = part_result(tuple(x0), x1, row, k, part)
+        if (value - target) * sign >= 0:
+            return tuple(x0), x1, value
+        x0[part] += sign
+        if not -32768 <= x0[part] <= 32767:
+            break
+    raise RuntimeError(f"generate: no layer sample reaches {target} on subcarrier {k}")
+
+
+def window_sample(row, members, turn):
+    # Find a magnitude that clips exactly the members, centred on the turn
+    for magnitude in range(30000, 92000, 25):
+        x0, x1 = layer_pair(cmath.rect(magnitude, turn))
+        tdata = tdata_of(x0, x1)
+        flags_i, flags_q = part_clips(tdata, row)
+        if flags_i | flags_q == members:
+            return tdata
+    raise RuntimeError(f"generate: no sample clips exactly {members:02x}")
+
+
+def saturation_cases(row):
+    cases = []
+
+    # Per subcarrier: the smallest clip and full scale without a clip, each way in I and in Q, then both parts
+    for k in range(8):
+        for part, turn in ((0, 0.0), (0, math.pi), (1, math.pi / 2), (1, -math.pi / 2)):
+            high = turn in (0.0, math.pi / 2)
+            for target in ((32768, 32767) if high else (-32769, -32768)):
+                x0, x1, value = tune(row, k, part, turn, target)
+                tdata = tdata_of(x0, x1)
+                flags_i, flags_q = part_clips(tdata, row)
+                flags = (flags_i, flags_q)
+                clipped = abs(target) > 32767 and target != -32768
+                if value != target:
+                    raise RuntimeError(f"generate: subcarrier {k} reached {value}, not {target}")
+                if clipped and flags[part] != 1 << k or flags[1 - part] != 0 or not clipped and flags[part] != 0:
+                    raise RuntimeError(f"generate: subcarrier {k} part {part} target {target}: flags {flags}")
+                cases.append(tdata)
+        for turn in (math.pi / 4, -3 * math.pi / 4):
+            for magnitude in range(46000, 60000, 25):
+                x0, x1 = layer_pair(cmath.rect(magnitude, turn - saturation_angle(k)))
+                tdata = tdata_of(x0, x1)
+                flags_i, flags_q = part_clips(tdata, row)
+                if flags_i & flags_q & (1 << k):
+                    cases.append(tdata)
+                    break
+            else:
+                raise RuntimeError(f"generate: subcarrier {k} does not clip both ways")
+
+    # Word patterns: subcarriers 0, 4 and 1 clip (2, 1, 0, 0 a frame), then 5, 2 and 6 (0, 1, 2, 0),
+    # all but 3 and 7 (2, 2, 2, 0), all eight, only 0 and 4, and only 4
+    spans = ((0x13, 0, 2), (0x64, 3, 5), (0x77, 0, 5), (0xFF, 0, 7), (0x11, 0, 1), (0x10, 1, 1))
+    order = [0, 4, 1, 5, 2, 6, 3, 7]
+    for members, first, last in spans:
+        turn = -(saturation_angle(order[first]) + saturation_angle(order[last])) / 2
+        cases.append(window_sample(row, members, turn))
+    return cases
+
+
+def saturation_workload(generator, rows):
+    # Records: kind, beam, count, data
+    # 1 sample, 2 strobe, 3 stop and check the count then clear it, 4 correction
+    records = []
+    corrections = [(model.ONE, 0)] * 8
+    for k in range(8):
+        turn = cmath.rect(generator.randint(12000, 20000), generator.uniform(-math.pi, math.pi))
+        corrections[k] = (int(turn.real), int(turn.imag))
+        records.append((4, k, 0, model.pack_pair(corrections[k], 16)))
+    folded = [model.fold_row(row, corrections) for row in rows]
+    active = 0
+    count = 0
+    for segment in range(48):
+        beam = generator.randrange(len(rows))
+        for _ in range(generator.randint(1, 40)):
+            sample = [random_pair(generator, 16) if generator.random() < 0.5 else
+                      (generator.randint(-4096, 4095), generator.randint(-4096, 4095)) for _ in range(2)]
+            tdata = tdata_of(sample[0], sample[1])
+            flags = model.sample_clips(tdata, folded[active])
+            for p in range(4):
+                count = model.saturation_update(count, model.edge_clips(flags, p))
+            records.append((1, beam, 0, tdata))
+        records.append((2, 0, 0, 0))
+        active = beam
+        if segment % 4 == 3:
+            records.append((3, 0, count, 0))
+            count = 0
+    return records
 
 
 def main():
@@ -127,6 +282,27 @@ def main():
             c = new_c
             first = False
     write("burst.hex", lines)
+
+    # Write the saturation rows: the directed row, then the workload's codebook
+    generator = random.Random(20260130)
+    row = saturation_row()
+    rows = [model.pack_row([random_pair(generator, 12) for _ in range(16)]) for _ in range(4)]
+    write("saturation_rows.hex", [field(r, 384) for r in [row] + rows])
+
+    # Write saturation cases: data, I clips, Q clips, words
+    lines = []
+    for tdata in saturation_cases(row):
+        flags_i, flags_q = part_clips(tdata, row)
+        words = model.sample_words(tdata, row)
+        lines.append(field(tdata, 64) + field(flags_i, 8) + field(flags_q, 8)
+                     + "".join(field(words[k], 32) for k in reversed(range(8))))
+    write("saturation.hex", lines)
+
+    # Write the saturation workload
+    lines = []
+    for kind, beam, count, data in saturation_workload(generator, rows):
+        lines.append(field(kind, 8) + field(beam, 8) + field(count, 16) + field(data, 64))
+    write("saturation_workload.hex", lines)
     return 0
 
 

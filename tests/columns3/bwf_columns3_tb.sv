@@ -134,6 +134,26 @@ module bwf_columns3_tb;
     return matrix_word(tdata[31:0], tdata[63:32], row[24 * n0 +: 24], row[24 * n1 +: 24]);
   endfunction
 
+  // Whether sat16 clipped the I or Q part of subcarrier k
+  function automatic bit clip_of(input logic [63:0] tdata, input logic [383:0] row, input int k);
+    longint yi, yq;
+    logic [31:0] x0, x1;
+    logic [23:0] w0, w1;
+    int n0;
+    n0 = 8 * (k >> 2) + (k & 3);
+    x0 = tdata[31:0];
+    x1 = tdata[63:32];
+    w0 = row[24 * n0 +: 24];
+    w1 = row[24 * (n0 + 4) +: 24];
+    yi = sx(x0 >> 16, 16) * sx(w0 >> 12, 12) - sx(x0, 16) * sx(w0, 12) + sx(x1 >> 16, 16) * sx(w1 >> 12, 12)
+         - sx(x1, 16) * sx(w1, 12);
+    yq = sx(x0 >> 16, 16) * sx(w0, 12) + sx(x0, 16) * sx(w0 >> 12, 12) + sx(x1 >> 16, 16) * sx(w1, 12)
+         + sx(x1, 16) * sx(w1 >> 12, 12);
+    yi = (yi + 1024) >>> 11;
+    yq = (yq + 1024) >>> 11;
+    return sat16(yi) != yi || sat16(yq) != yq;
+  endfunction
+
   // APB
   task automatic apb(input bit write, input logic [15:0] address, input logic [31:0] value, output logic [31:0] data);
     @(posedge apb_clk);
@@ -179,6 +199,7 @@ module bwf_columns3_tb;
   bit           expect_frame [longint];
   int           expect_slot [longint];
   longint       expect_accept [longint];
+  longint       saturations = 0;
   logic [7:0]   next_user = 8'd0;
   bit           next_strobe = 1'b0;
   logic [63:0]  next_data = 64'd0;
@@ -211,6 +232,7 @@ module bwf_columns3_tb;
         copy_pending = 1'b0;
       end
       samples++;
+      for (int k = 0; k < 8; k++) if (clip_of(s_axis_tdata, active_row, k)) saturations++;
       for (int p = 0; p < 4; p++) begin
         expect0[cycle + 8 + p] = word_of(s_axis_tdata, active_row, p);
         expect1[cycle + 8 + p] = word_of(s_axis_tdata, active_row, 4 + p);
@@ -313,6 +335,41 @@ module bwf_columns3_tb;
     if (data != 0) report($sformatf("UNDERFLOWS %0d with a continuous stream", data));
     if (superframe_start < 0) report("no superframe found in TREADY");
     if (checked_words < 1000 || checked_idle < 300) report("too few words checked");
+
+    // Stop the samples and let the lanes drain, then check the saturation count and its interrupt
+    // A strobe after the last sample stops the underflows of the empty slots
+    streaming = 1'b0;
+    checking = 1'b0;
+    strobe_at = cycle + 20;
+    repeat (40) @(posedge core_clk);
+    $display("columns3: %0d clipped samples in %0d samples", saturations, samples);
+    if (saturations == 0) report("no clipped sample in the stream");
+    apb(1'b0, 16'h0A8, 0, data);
+    if (data != (saturations > 65535 ? 65535 : saturations)) report($sformatf("SATURATIONS %0d, expected %0d", data, saturations));
+    apb(1'b0, 16'h00C, 0, data);
+    if (data[7] !== 1'b1) report($sformatf("IRQ_STATUS %08x without SATURATION", data));
+    apb(1'b1, 16'h010, 32'h80, data);
+    repeat (8) @(posedge apb_clk);
+    if (apb_irq !== 1'b1) report("apb_irq low with SATURATION set and enabled");
+    apb(1'b1, 16'h00C, 32'h7F, data);
+    apb(1'b0, 16'h00C, 0, data);
+    if (data !== 32'h80) report($sformatf("IRQ_STATUS %08x after clearing the other bits", data));
+    apb(1'b1, 16'h00C, 32'h80, data);
+    apb(1'b0, 16'h00C, 0, data);
+    if (data !== 32'd0) report($sformatf("IRQ_STATUS %08x after clearing SATURATION", data));
+    repeat (8) @(posedge apb_clk);
+    if (apb_irq !== 1'b0) report("apb_irq high after SATURATION was cleared");
+    apb(1'b1, 16'h0A8, 32'h5555_AAAA, data);
+    apb(1'b0, 16'h0A8, 0, data);
+    if (data !== 32'd0) report($sformatf("SATURATIONS %0d after a write", data));
+
+    // Frames with no sample and the zero-word cycles add nothing
+    repeat (400) @(posedge core_clk);
+    apb(1'b0, 16'h0A8, 0, data);
+    if (data !== 32'd0) report($sformatf("SATURATIONS %0d with no sample", data));
+    apb(1'b0, 16'h00C, 0, data);
+    if (data[7] !== 1'b0) report("SATURATION set with no sample");
+    $display("columns3: saturation count and interrupt checked");
     finish();
   end
 
