@@ -185,7 +185,6 @@ cone-report:
 
 include flow/ci.mk
 include flow/handoff.mk
-include eco/saturation/eco.mk
 
 # Rebuild the level to GDS, then run the sign-off and the project's own checks
 # Every step runs even after a failure, and the summary counts them. A step that leaves no result
@@ -227,12 +226,10 @@ scan-shift:
 scan-shift-test:
 	bash tests/scan_shift/negative.sh $(RESULTS_DIR)/4_place.odb
 
-# The flow rebuilds release 1.2's final database, which signoff/bwf.toml signs off, while the release
-# 1.3 ECO is applied to it. signoff/bwf_saturation.toml then signs off the ECO database, beside the
-# project's own checks of it and its hand-off views.
-SATURATION_SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = flow signoff-run saturation saturation-signoff-run clock-report tx-skew-report design-report four-state \
-  scan-shift lane-report integration-check
+# The project's own checks of the final database run one after another, beside the sign-off run
+# and the four-state test. The integration check reads the hand-off views, so views comes before it.
+SIGNOFF_CHECKS = clock-report tx-skew-report design-report scan-shift lane-report views integration-check
+SIGNOFF_STEPS = flow signoff-run $(SIGNOFF_CHECKS) four-state
 signoff: SHELL := /bin/bash
 signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR); \
@@ -248,19 +245,11 @@ signoff:
 	step flow $(MAKE) --no-print-directory gds; \
 	step signoff-run signoff run signoff/bwf.toml $(SIGNOFF_RUN_ARGS) & \
 	{ \
-	  step saturation $(MAKE) --no-print-directory saturation-gds saturation-views; \
-	  step saturation-signoff-run signoff run signoff/bwf_saturation.toml $(SATURATION_SIGNOFF_ARGS) & \
-	  { \
-	    step clock-report $(MAKE) --no-print-directory clock-report $(SATURATION_CHECKS); \
-	    step tx-skew-report $(MAKE) --no-print-directory tx-skew-report $(SATURATION_CHECKS); \
-	    step design-report $(MAKE) --no-print-directory design-report $(SATURATION_CHECKS); \
-	    step scan-shift $(MAKE) --no-print-directory scan-shift $(SATURATION_CHECKS); \
-	    step lane-report $(MAKE) --no-print-directory lane-report $(SATURATION_CHECKS); \
-	    step integration-check $(MAKE) --no-print-directory integration-check $(SATURATION_CHECKS); \
-	  } & \
-	  step four-state $(MAKE) --no-print-directory saturation-four-state & \
-	  wait; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    step $$check $(MAKE) --no-print-directory $$check; \
+	  done; \
 	} & \
+	step four-state $(MAKE) --no-print-directory four-state & \
 	wait; \
 	passed=0; failed=0; \
 	for name in $(SIGNOFF_STEPS); do \
@@ -270,6 +259,5 @@ signoff:
 	  echo "signoff: $$name $$result ($$seconds s)"; \
 	done; \
 	tail -n 1 $(SIGNOFF_LOG_DIR)/signoff-run.log; \
-	tail -n 1 $(SIGNOFF_LOG_DIR)/saturation-signoff-run.log; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

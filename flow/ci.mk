@@ -4,20 +4,14 @@ SIGNOFF = signoff run signoff/bwf.toml
 PLACED_ODB = $(RESULTS_DIR)/4_1_global_place.odb
 CI_LOG_DIR = $(BUILD_DIR)/ci
 
-# Release 1.3's patched copy: its bench on the patched RTL
-SATURATION_BENCH = $(MAKE) --no-print-directory saturation-copy && \
-  signoff run signoff/bwf_saturation.toml -j $(CI_SATURATION_CORES) --only lock,design,bench --out build/signoff-ci-saturation
-
 # Cores for the groups that run side by side, out of the runner's 15
 # Each Verilator build takes 4 of signoff's cores, and a build starts only while one is still free,
-# so the function checks need at least 9 for their three builds to overlap. The flow takes 4, and the
-# checks of the placed database follow it in that share. The patched copy's bench takes the last 2
-# from the start, since its build is one long compile of about 15 minutes.
-CI_SIGNOFF_CORES = 9
+# so the function checks need at least 9 for their three builds to overlap; they take the 11 that the
+# flow leaves. The flow takes 4, and the checks of the placed database follow it in that share.
+CI_SIGNOFF_CORES = 11
 CI_THREADS = 4
 CI_EARLY_CORES = 4
-CI_SATURATION_CORES = 2
-CI_STEPS = signoff-function flow signoff-early floorplan-check floorplan-check-test saturation-bench
+CI_STEPS = signoff-function flow signoff-early floorplan-check floorplan-check-test
 
 .PHONY: ci floorplan-check floorplan-check-test
 
@@ -52,7 +46,6 @@ ci:
 	  step floorplan-check-test $(MAKE) --no-print-directory floorplan-check-test & \
 	  wait; \
 	} & \
-	step saturation-bench bash -c "$(SATURATION_BENCH)" & \
 	wait; \
 	for name in $(CI_STEPS); do \
 	  echo "ci: log of $$name"; \
