@@ -62,10 +62,10 @@ global_place: pdn
 	  "$(COMMON) $(SCRIPTS)/global_place.tcl $(SCRIPTS)/scan.tcl $(RESULTS_DIR)/3_pdn.odb" \
 	  "SDC_FILE=$(SDC_FILE)" -- $(OPENROAD) $(SCRIPTS)/global_place.tcl
 
-place: global_place
+place: spares
 	@$(STAGE) place "$(RESULTS_DIR)/4_place.odb" \
-	  "$(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py $(RESULTS_DIR)/4_1_global_place.odb" \
-	  "SDC_FILE=$(SDC_FILE) FORWARD_GROUPS=$(FORWARD_GROUPS) BUFFER_CELL=$(BUFFER_CELL)" -- $(OPENROAD) $(SCRIPTS)/place.tcl
+	  "$(COMMON) $(SCRIPTS)/place.tcl $(SCRIPTS)/picture.py $(RESULTS_DIR)/4_2_spares.odb" \
+	  "SDC_FILE=$(SDC_FILE) FORWARD_GROUPS=$(FORWARD_GROUPS) BUFFER_CELL=$(BUFFER_CELL) SPARE_PREFIX=$(SPARE_PREFIX)" -- $(OPENROAD) $(SCRIPTS)/place.tcl
 
 # Unpack the fast corner Liberty for repair and reports after the tree
 FAST_KIT_LIBS = $(foreach lib,$(FAST_LVT_LIBS) $(FAST_SLVT_LIBS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/$(notdir $(lib))*))
@@ -170,8 +170,8 @@ study-forward-chains:
 	OPENROAD="$(OPENROAD) -threads 3" bash flow/studies/forward_chain_search.sh $(abspath $(REPORT_ODB)) $(STUDY_DIR)
 	python3 flow/studies/forward_chain_rank.py $(STUDY_DIR) 15
 
-# Continuous integration stops after global placement
-flow-ci: global_place
+# Continuous integration stops after global placement and the spare islands
+flow-ci: spares
 
 clean:
 	rm -rf $(RESULTS_DIR)
@@ -183,6 +183,7 @@ CONE_OUT ?= $(RESULTS_DIR)/reports/cone.txt
 cone-report:
 	bash flow/tools/cone_report.sh $(CONE_RESULTS) $(CONE_OUT)
 
+include flow/spares.mk
 include flow/ci.mk
 include flow/handoff.mk
 
@@ -228,7 +229,7 @@ scan-shift-test:
 
 # The project's own checks of the final database run one after another, beside the sign-off run
 # and the four-state test. The integration check reads the hand-off views, so views comes before it.
-SIGNOFF_CHECKS = clock-report tx-skew-report design-report scan-shift lane-report views integration-check
+SIGNOFF_CHECKS = clock-report tx-skew-report design-report scan-shift lane-report views spare-report integration-check
 SIGNOFF_STEPS = flow signoff-run $(SIGNOFF_CHECKS) four-state
 signoff: SHELL := /bin/bash
 signoff:

@@ -394,3 +394,135 @@ plan.
        and nets routed again. ``make signoff`` applies the ECO, writes its
        views and runs the own checks on the ECO database.
      - ``make signoff`` (first run recorded in the ECO record)
+
+Review of the spare cells and the merge
+---------------------------------------
+
+Release 1.4 merges the saturation count into the sources and designs spare
+cells into the base layers (the plan's sections Saturation count and Spare
+cells). One reviewer read the plan's draft, the insertion stage and the
+merge while the first development run (spares-01, with the draft's
+islands) was past placement, and before signoff-10 started. The reviewer
+ran the insertion, placement and tree stages on release 1.2's globally
+placed database and measured the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The insertion stage set the tie nets ``dont_touch`` before the spare
+       inputs were connected, so it stopped at the first input (ODB-0373),
+       and CI, which ended at global placement, did not run it.
+     - serious
+     - Pins, supplies and ties are connected first, and ``dont_touch`` is
+       set last. CI's flow now ends after the spare stage.
+     - ``make ci`` (flow step); the spare report's input check
+   * - P2
+     - ``global_connect`` passes over ``dont_touch`` cells without a message,
+       so 572 spares had no supply and the stage's supply check stopped.
+     - serious
+     - ``global_connect`` runs before any cell is held.
+     - the stage's supply check; LVS of the first full run
+   * - P3
+     - The flop bound of 20 um to a leaf with room failed for 13 of 56 flop
+       and clock pairs, all in the west and east islands, and its
+       derivation from the leaf span did not hold, since the span is kept
+       only on leaves over the slew target.
+     - serious
+     - The bound is derived from the hold margin instead: 60 um of clock
+       wire and a clock pin move a leaf's delay by about 4 ps, under the 5
+       ps margin. Only leaves that are not behind a clock gate count. The
+       west strip's empty south lost its island, apb_clk moved to the first
+       north channel and rx_clk to the east island beside the RX registers.
+     - ``make spare-report`` on the final database (leaf_distance)
+   * - P4
+     - A fix to a register behind a clock gate needs a leaf of that gate, and
+       the nearest ungated leaf can lie far away.
+     - minor
+     - The plan says that such a register is fixed with an ungated leaf and
+       its enable folded into D by spare gates. Leaves of gates are not
+       counted as room. Open: the report does not list the nearest leaf of
+       each clock gate.
+     - spare report's leaf table (ungated leaves only)
+   * - P5
+     - Joining the chain of the nearest flop of the same clock could put both
+       new links across leaves, needing shift hold delay that metal cannot
+       add.
+     - serious
+     - A used spare flop joins a chain between two consecutive flops of the
+       leaf that clocks it (the plan's section Using a spare).
+     - not run: no metal-only change has been made on release 1.4's database
+   * - P6
+     - The scan report is written only by the stitch and the tree stage, so
+       a metal-only change would leave it stale and the scan-shift check
+       would fail.
+     - minor
+     - The functional ECO script's chain step rewrites the report from the
+       links it makes; a metal-only change takes that step.
+     - not run, as P5
+   * - P7
+     - No flow exists for the metal-only release, and the functional ECO
+       scripts create, size and place cells.
+     - serious
+     - The plan states the metal-only procedure and that only the routing
+       and report steps of those scripts serve it. Open: the script of the
+       metal-only change, which the next release writes.
+     - not run, as P5
+   * - P8
+     - ``make spare-report`` had no rule, and the edge keep-out had no
+       setting.
+     - serious
+     - The rule, the setting and the negative test are in the flow; the
+       report is a step of ``make signoff`` and ships with the views.
+     - ``make spare-report``, ``make spare-report-test``
+   * - P9
+     - The island bound's cost assumed a BUFx2 driving each leg and left out
+       the island's own spread.
+     - minor
+     - The plan counts legs of up to 50 um behind an x1 gate, 120 to 160 ps
+       for a three-gate fix, and says that a path with less slack uses an
+       island buffer to drive the first leg.
+     - spare report (island_distance)
+   * - P10
+     - An island's shared ties drive 16 and 38 inputs.
+     - note
+     - No change. The tie nets span about 5 um (4.6 ps slew at placement,
+       limit 320 ps), and no fanout or capacitance limit applies. A used
+       gate keeps its unused inputs on the tie net.
+     - electrical and structure checks of the first full sign-off
+   * - P11
+     - Repair, tree, leaf repair and legalization could resize, buffer, move
+       or remove spares.
+     - note
+     - None seen on place and the tree: every spare kept its master and tie
+       nets, no output was connected, no spare flop joined a clock net, and
+       the largest distance from an island's centre was 3.8 um.
+     - spare report on the final database (mix, inputs, outputs, spread,
+       scan and clock)
+   * - P12
+     - The placement report counted spares as function cells.
+     - minor
+     - The placement report and the design report count spares apart.
+     - ``build/bwf/reports/place.txt``, ``make design-report``
+   * - P13
+     - The merge could have changed more than the patches.
+     - note
+     - None found: the patches applied to release 1.3's commit give the
+       merged sources, but for the saturation runs in ``design.json`` and the
+       path of the saturation cases in the testbench, which equals the
+       locked one.
+     - lock check of ``signoff run``
+   * - P14
+     - Equivalence and gate-level simulation could trip on spare outputs
+       that drive nothing and spare flops whose clock is tied.
+     - note
+     - None beforehand; spare flops' outputs stay unknown in simulation and
+       drive nothing.
+     - equiv, gatesim, rtl, structure and clocks of the first full sign-off;
+       four-state and scan-shift on the final database

@@ -42,6 +42,10 @@ Every view except the two black boxes is built from the final database
    * - ``bwf_pins.txt``
      - pin order
      - every signal pin with its edge, direction, layer and center
+   * - ``bwf_spares.txt``
+     - spare cells
+     - every spare island with its cells, their places and their distances
+       to the function's cells and to the clock leaves
    * - ``views/fiber_dac.v``, ``views/fiber_adc.v``
      - black boxes
      - the DAC and the ADC loopback, as empty modules with the ports that face
@@ -57,6 +61,30 @@ its own corner. Use ``bwf_slow.sdc`` with the SS libraries and
 ``bwf_fast.sdc`` with the FF libraries. Every file in ``build/views/`` is
 written by ``flow/scripts/views.tcl``, and ``bwf_pins.txt`` says so in its
 header. The black boxes are committed in ``views/``.
+
+Spare cells
+-----------
+
+The block carries 27 islands of spare cells in its base layers, for a fix in
+metal only. Each island holds two inverters, four buffers (BUFx2 to
+BUFx6f), NAND2, NOR2, AND2, AOI21, OAI21, AOI22, OAI22, AO21, OA21, OA222,
+XOR2 and XNOR2 gates and two SDFHx1 scan flops, all LVT, with one tie-high
+and one tie-low cell that hold every spare input. No spare output is
+connected, no spare flop is clocked or on a scan chain, and the spare gates,
+ties and tie nets are ``dont_touch``. Their names begin with ``spare_`` and
+then the island's name. ``bwf.v`` lists them with the function's cells.
+
+``bwf_spares.txt`` is the spare report of the final database (``make
+spare-report``). For each island it gives the centre, the clocks that its
+flops can join, every cell with its master and place, and which function
+cells have it as their nearest island. For each spare flop and clock it
+names the nearest leaf net that is not behind a clock gate and drives fewer
+than 30 sinks, with its distance. Every function cell lies within 40 um of a
+complete island and every spare flop within 60 um of such a leaf. If you
+change the block in metal at the top, clear ``dont_touch`` on the spares and
+tie nets that you use, leave a used gate's unused inputs on their tie net,
+and put a used spare flop on a chain between two flops of the leaf that
+clocks it. The plan's section Spare cells gives the procedure.
 
 Building the views
 ------------------

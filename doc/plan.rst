@@ -381,19 +381,15 @@ sizing change cannot grow it. The floorplan check holds the die to it.
      - 53.63%
 
 
-Release 1.3: saturation count
------------------------------
+Saturation count
+----------------
 
-Release 1.3 adds the TX saturation count and its interrupt (the
-specification's section TX saturation count) as a functional ECO on the routed
-database of release 1.2. The frozen sources stay as they are, so ``make``
-still rebuilds that database and ``signoff/bwf.toml`` still signs it off. The
-change lives in ``eco/saturation/`` as patches to the RTL, the model, the
-testbench and the test cases, which ``make saturation-copy`` applies to a copy
-under ``build/saturation/``.
-
-Logic
-~~~~~
+Release 1.3 added the TX saturation count and its interrupt (the
+specification's section TX saturation count) as a functional ECO on release
+1.2's routed database. Release 1.4 carries the same change in the sources, and
+the flow builds it from synthesis on. Release 1.3 itself is rebuilt from its
+own commit (9ce8f71), whose ``make signoff`` rebuilds release 1.2 and applies
+the ECO. The ECO's record is runs/eco-saturation-01.rst.
 
 The clip test of ``layer_sum`` is repeated as ``layer_clips`` and registered
 beside each word, so the word's own path gains only the load of the new gates
@@ -404,44 +400,190 @@ output select registers the flags of the words that it takes (``clip_q``),
 with zero words, pilot words and reset cleared, so each flag is high at the
 edge that selects a clipped word and the count rises at the edge that
 launches it. ``SATURATIONS`` adds 0, 1 or 2 a cycle and saturates. It is
-cleared by a write to 0x0A8, which the register decode now maps, and
-``IRQ_STATUS`` and ``IRQ_ENABLE`` gain bit 7. Every new register is in the
+cleared by a write to 0x0A8, which the register decode maps, and
+``IRQ_STATUS`` and ``IRQ_ENABLE`` have bit 7. Every new register is in the
 core clock domain, and the read goes through the existing APB crossing.
 
-ECO stage
+The functional ECO scripts (``flow/scripts/eco_functional.tcl`` and the
+scripts it calls) stay in the flow for a later change. They copy the fan-in
+cones of changed registers from a new synthesis into a routed database, clock
+each new register from its nearest leaf buffer, put it on the scan chain of
+its nearest register, route only the changed nets and repair on extracted
+parasitics without moving a cell of the database they start from.
+
+Spare cells
+-----------
+
+A fault found after the masks must be fixed in metal on release 1.4's
+database, so spare gates and flops are designed into the base layers. They
+are placed in islands after global placement by ``flow/scripts/spares.tcl``,
+from the table in ``flow/scripts/spare_islands.tcl`` and the settings in
+``flow/spares.mk``, and ``make spare-report`` holds the final database to the
+bounds below.
+
+Mix
+~~~
+
+The mix follows what the design's own ECOs used. The release 1.3 ECO added
+459 cells: mostly two-level AND-OR and OR-AND gates (OA222x2, OA21x2, AO21x1,
+AOI22x1, OAI22x1), AND2x2, BUFx2 to BUFx12f, XOR2x2, NAND2x1, NOR2x1, INVx1
+and 23 SDFHx1. The flow's ECO passes add BUFx2 hold and repair buffers. One
+island holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs tied
+   * - INVx1
+     - 2
+     - low
+   * - BUFx2, BUFx4f, BUFx6f
+     - 2, 1, 1
+     - low
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - high, low
+   * - AND2x2
+     - 1
+     - high
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - high, low, high, low
+   * - AO21x1, OA21x2, OA222x2
+     - 1 each
+     - high, low, low
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - low
+   * - SDFHx1
+     - 2
+     - low (CLK, D, SE, SI)
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - (the island's ties)
+
+That is 22 gates and flops and two tie cells, all in LVT, the flavor of the
+function's cells, because a metal-only change cannot swap a threshold
+voltage (the implant is a base layer). The buffers double as hold delay,
+since a metal-only change cannot place a new hold buffer. The SDFHx1 is the
+scan flop of the chains, so a spare flop can join a chain.
+
+Islands and count
+~~~~~~~~~~~~~~~~~
+
+The islands follow the data flow of the floorplan. Their centres come from
+the macro rows and the core's edges, so they move with the floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - islands
+     - place
+   * - west strip
+     - 3
+     - the strip's middle at three eighths, five eighths and seven eighths of
+       the core height, beside the stream, front-end and APB port buffers
+       (the strip's south holds no cells)
+   * - macro channels
+     - 10
+     - the centre of each facing pair's channel, north and south rows, where the
+       bank selects and shadow registers sit; the APB registers lie around
+       the first north channel
+   * - central band
+     - 10
+     - a south and a north row at a quarter and three quarters of the band,
+       at the channels' x: fold engine in the west, the matrix columns along
+       both rows, output select and correlator in the east
+   * - east strip
+     - 4
+     - 40% of the way from the macros to the core's edge, at an eighth, three
+       eighths, five eighths and seven eighths of the core height: RX capture
+       beside the second from the south, the TX lanes in the north
+
+That gives 27 islands of 24 cells, 648 spare cells, about 1.2% of the
+function's 56,000 standard cells. ``make spare-report`` fails outside 1% to
+2%.
+
+An island's cells start in six rows of 4 um around its centre and are
+legalized with the rest of the placement, so they stay within 10 um of the
+centre. The east islands keep off the TX and RX pin column, where the lane
+buffers and their forwarded-clock chains sit matched to the pins, and no
+spare lies within 4 um of the east or west core edge. Legalization keeps
+spares out of the macro halos and the blockages between back-to-back macros,
+and the report checks both.
+
+Bounds
+~~~~~~
+
+A fix of a few gates in metal takes a net near the fault to an island and
+brings the result back, which adds two legs of wire. A cell within 40 um of
+an island's centre reaches any of its cells, which stay within 10 um of the
+centre, over at most 50 um. At the flow's signal wire (32.3 ohm and 0.173 fF
+a micron) such a leg adds 8.7 fF and 7 ps of wire delay. Behind a BUFx2 at
+SS (2.6 ps a fF) the leg costs about 30 ps more than a local connection, and
+behind an x1 gate (about 5 ps a fF) about 50 ps. A fix with two legs and
+three spare gates therefore costs 120 to 160 ps at SS. It fits on a path with
+that much slack, and a path with less takes one of the island's buffers at
+the tap to drive the first leg. Every standard cell lies within 40 um
+(Manhattan, centre to centre) of a complete island, one with its whole mix
+unused.
+
+A spare flop joins the tree as one more sink of an existing leaf buffer, not
+behind a clock gate, that drives fewer than 30 sinks (``CLOCK_CLUSTER_SIZE``,
+the tree's own cluster size). On M5 (19 ohm and 0.17 fF a micron), 60 um of
+clock wire and a flop's clock pin add about 11 fF to the leaf, which moves
+the leaf's delay at SS by about 4 ps (a BUFx12 takes 0.4 ps a fF), less than
+the flow's hold margin of 5 ps, so the leaf's other sinks keep their hold.
+That margin would be used up at about 70 um. The new sink itself sees about
+6 ps more of wire delay, which the change's own timing check covers. Only 46
+of the 469 leaves are not behind a clock gate, so they lie further apart than
+the leaves of the gated registers. Each spare flop therefore lies within 60 um of such
+a leaf of each clock that its island serves: core_clk everywhere, apb_clk in
+the first north channel and rx_clk in the second east island. A register
+behind a clock gate is fixed with an ungated leaf and its enable folded into
+D by spare gates.
+
+Insertion
 ~~~~~~~~~
 
-``make saturation-eco`` runs on the final database of the base flow and
-writes its own in ``build/bwf_saturation/``.
+The spares are created after global placement and the scan stitch, so no
+spare flop is on a chain. Every input is tied to the island's tie-high or
+tie-low net and every output is left open, so no spare drives a net. Spare
+gates, ties and tie nets are ``dont_touch``, so no repair resizes, buffers or
+removes them, and ``repair_tie_fanout`` does not split the island's ties. The
+spare flops are not ``dont_touch``, since a ``dont_touch`` flop stops the tree
+builder. With CLK tied low they are no sink of any tree, and no repair acts
+on them because they begin and end no timed path. Spares are counted apart
+from the function in the design report.
 
-1. The patched copy is synthesized by the base flow's synthesis script.
-2. Both RTL versions are also translated to simple gates with no
-   optimization, where unchanged logic keeps the same structure. A register
-   whose gate structure differs may have changed. Its next state is compared
-   on the two mapped netlists, over 65,536 random patterns and then by ABC's
-   equivalence check, and only registers that really differ are kept.
-3. The cones of new and changed registers are copied from the patched mapped
-   netlist down to registers. A net of the cone that ABC proves equal to a net
-   that the database still carries is taken from the database. New registers
-   keep the names that synthesis gives them, as their scan twins.
-4. The changed registers' inputs move to the new cones, and the gates that
-   then drive nothing are swept.
-5. Each new cell starts at the mean place of the cells that it connects to
-   and is legalized into free sites with every other cell locked.
-6. Each new register is clocked from the nearest leaf buffer that drives a
-   register of its own clock (the gated matrix clock for the clip flags) and
-   joins the scan chain of its nearest such register, just ahead of it.
-7. Only the nets whose pins changed are routed again. A pin that the router
-   cannot reach, or a short with an untouched wire, has the nets there routed
-   again in a new session.
-8. The ECO's own timing passes, made like the base flow's but moving and
-   removing no cell of the database they start from, repair functional setup
-   and hold, then hold, then shift hold, on extracted parasitics with the
-   base margins (15 ps setup, 10 ps hold), and add no timing exception.
+Using a spare
+~~~~~~~~~~~~~
 
-The stage runs at 8 threads whatever ``THREADS`` is, and two runs gave the
-same database (eco-sat-01b and signoff-09). ``signoff/bwf_saturation.toml``
-signs it off with the same limits, the patched copy's design description and
-testbench, and a ``[frozen]`` table that holds ports, pins, pin order,
-outline, placement and clock tree to release 1.2's final database, with the
-new flops and the swept gates listed by name under ``except``.
+The next release after 1.4 is a metal-only change on release 1.4's database,
+signed off with ``[frozen]`` keeping ``base_layers``. Such a change creates,
+resizes and moves no cell and runs no repair pass and no detailed placement.
+It maps the fix onto spare cells, clears ``dont_touch`` on the spares and tie
+nets that it uses, cuts the used inputs off the tie net and connects them
+and the outputs to the nets of the fix, and leaves every unused input of a
+used gate on its tie net. The wires of the touched nets are then destroyed
+and routed again incrementally, as the functional ECO scripts do. Those
+scripts also add, place and size cells, so only their routing and report
+steps serve a metal-only change.
+
+A change that uses a spare flop also does the following in metal:
+
+1. Its CLK leaves the tie net for the leaf net that the spare report names
+   for that flop and clock.
+2. It joins a scan chain between two consecutive flops of that leaf, so both
+   new links stay within one leaf and need no hold delay beyond what the
+   chain had. The spare's SI takes the first flop's QN, the second flop's SI
+   takes the spare's QN, and the spare's SE joins the second flop's
+   scan-enable net. The chain is then one flop longer and inverts once more.
+3. The scan report is written again, since the scan-shift check holds each
+   chain to its length and parity there. The functional ECO script's chain
+   step (``flow/scripts/eco_functional.tcl``) makes the same links and
+   rewrites the report from them, and a metal-only change takes that step
+   with the spare flop in place of a new one.

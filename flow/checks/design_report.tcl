@@ -8,6 +8,7 @@ set density_limit [expr {[info exists ::env(CELL_UTILIZATION_MAX)] ? $::env(CELL
   : [info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : ""}]
 set slvt_limit [expr {[info exists ::env(SLVT_SHARE_MAX_PCT)] ? $::env(SLVT_SHARE_MAX_PCT) : 28.0}]
 set m7_limit [expr {[info exists ::env(M7_RESERVED_MIN)] ? $::env(M7_RESERVED_MIN) : 1.0 / 3}]
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
 
 set passed 0
 set failed 0
@@ -26,6 +27,11 @@ if { ![file exists $odb] } {
   puts "FAIL design report: no database at $odb"
   exit 1
 }
+if { $spare_prefix == "" } {
+  puts "FAIL design report: SPARE_PREFIX is set but empty, so every cell would count as a spare"
+  exit 1
+}
+puts "design report: spare cells are those named $spare_prefix*"
 read_db $odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -35,18 +41,25 @@ set core_height [expr {[$core dy] / $dbu}]
 set core_area [expr {$core_width * $core_height}]
 
 # Sort instances by kind
-# Fill and decap cells are CORE SPACER in the kit LEF, taps are CORE WELLTAP.
-set cell_area 0.0
+# Fill and decap cells are CORE SPACER in the kit LEF, taps are CORE WELLTAP. Spares are told apart
+# by name, whatever their master, tie cells included.
+set function_area 0.0
+set spare_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set fill_area 0.0
 set macros 0
-set counted 0
-set slvt 0
+set function 0
+set spares 0
+set function_slvt 0
+set spare_slvt 0
 set excluded [dict create]
+set spare_masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
   set type [$master getType]
+  set slvt [string match *_ASAP7_75t_SL [$master getName]]
   if { [$master isBlock] } {
     set macro_area [expr {$macro_area + $area}]
     incr macros
@@ -54,43 +67,73 @@ foreach inst [$block getInsts] {
     set fill_area [expr {$fill_area + $area}]
     dict incr excluded [$master getName]
   } elseif { $type == "CORE_WELLTAP" } {
-    set cell_area [expr {$cell_area + $area}]
+    set tap_area [expr {$tap_area + $area}]
     dict incr excluded [$master getName]
+  } elseif { [string first $spare_prefix [$inst getName]] == 0 } {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    incr spare_slvt $slvt
+    dict incr spare_masters [$master getName]
   } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr counted
-    if { [string match *_ASAP7_75t_SL [$master getName]] } {
-      incr slvt
-    }
+    set function_area [expr {$function_area + $area}]
+    incr function
+    incr function_slvt $slvt
   }
 }
+set counted [expr {$function + $spares}]
+set slvt [expr {$function_slvt + $spare_slvt}]
+set cell_area [expr {$function_area + $spare_area + $tap_area}]
 set left_out [lmap name [lsort [dict keys $excluded]] { format "%s (%d)" $name [dict get $excluded $name] }]
-puts [format "design report: core %.3f x %.3f um, %d macros, %d standard cells" $core_width $core_height $macros $counted]
+puts [format "design report: core %.3f x %.3f um, %d macros, %d standard cells: %d of the function, %d spares" \
+  $core_width $core_height $macros $counted $function $spares]
 puts "design report: left out of the cell count: [expr {$left_out == {} ? "no fill, tap or decap cells" : [join $left_out {, }]}]"
 
-# Check utilization of the core outside the macros
+# Report the function and the spares apart
 set free_area [expr {$core_area - $macro_area}]
+proc percent {part whole} {
+  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+puts [format "design report: function %d cells, %.1f um2, %.2f%% of the core outside the macros" \
+  $function $function_area [percent $function_area $free_area]]
+if { $spares == 0 } {
+  puts "design report: no spare cells in this database"
+} else {
+  puts [format "design report: spares %d cells, %.1f um2, %.2f%% of the core outside the macros,\
+ %.2f%% of the function's cells, %.2f%% of all standard cells" \
+    $spares $spare_area [percent $spare_area $free_area] [percent $spares $function] [percent $spares $counted]]
+  puts "design report: spare masters [join [lmap name [lsort [dict keys $spare_masters]] {format "%s (%d)" $name [dict get $spare_masters $name]}] {, }]"
+}
+puts [format "design report: taps %.1f um2; total %d standard cells, %.1f um2 with the taps" \
+  $tap_area $counted $cell_area]
+
+# Check utilization of the core outside the macros
+# The figure counts the function, the spares and the taps, since every one of them takes sites.
 if { $density_limit == "" } {
   item utilization 0 "no limit, set PLACE_DENSITY or CELL_UTILIZATION_MAX"
-} elseif { $free_area <= 0 || $counted == 0 } {
-  item utilization 0 [format "no standard cells or no core outside the macros (%.1f um2)" $free_area]
+} elseif { $free_area <= 0 || $function == 0 } {
+  item utilization 0 [format "no function cells or no core outside the macros (%.1f um2)" $free_area]
 } else {
   set cell_share [expr {$cell_area / $free_area}]
   set total_share [expr {($cell_area + $macro_area) / $core_area}]
   item utilization [expr {$cell_share <= $density_limit}] \
-    [format "standard cells and taps %.1f um2 over %.1f um2 of core outside the macros, %.2f%%, limit %.1f%%;\
+    [format "function cells, spares and taps %.1f um2 over %.1f um2 of core outside the macros, %.2f%%, limit %.1f%%;\
  with %.1f um2 of macros %.2f%% of the core" \
       $cell_area $free_area [expr {100 * $cell_share}] [expr {100 * $density_limit}] \
       $macro_area [expr {100 * $total_share}]]
 }
 
 # Check the SLVT share of standard cells
-if { $counted == 0 } {
-  item slvt_share 0 "no standard cells"
+# The judged share is the larger of the function's own and that of the function with the spares, so
+# that LVT spares cannot dilute the function's share and SLVT spares cannot hide outside it.
+if { $function == 0 } {
+  item slvt_share 0 "no function cells"
 } else {
-  set share [expr {100.0 * $slvt / $counted}]
+  set function_share [expr {100.0 * $function_slvt / $function}]
+  set all_share [expr {100.0 * $slvt / $counted}]
+  set share [expr {max($function_share, $all_share)}]
   item slvt_share [expr {$share <= $slvt_limit}] \
-    [format "%d of %d cells are _ASAP7_75t_SL, %.2f%%, limit %.1f%%" $slvt $counted $share $slvt_limit]
+    [format "%d of %d function cells are _ASAP7_75t_SL, %.2f%%; with the spares %d of %d, %.2f%%; judged %.2f%%, limit %.1f%%" \
+      $function_slvt $function $function_share $slvt $counted $all_share $share $slvt_limit]
 }
 
 # Check the M7 reservation

@@ -9,6 +9,10 @@ set scene [sta::cmd_scene]
 set mode [expr {[llength [get_clocks -quiet scan_clk]] > 0 ? "shift" : "func"}]
 set margin [expr {$mode == "shift" ? $::env(SHIFT_HOLD_MARGIN_PS) : $::env(HOLD_MARGIN_PS)}]
 set hold_name {^hold[0-9]+$}
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+if { $spare_prefix == "" } {
+  utl::error FLW 63 "SPARE_PREFIX is set but empty, so no cell could be told apart as a spare"
+}
 set classes {memory scan input register crossing output other unchecked}
 set failures 0
 puts "Hold buffers: [file tail $::env(REPORT_ODB)] at $corner in $mode mode ($::env(SDC_FILE))"
@@ -86,8 +90,38 @@ foreach {stage file} $stage_files {
   }
 }
 
+# Collect the hold buffers and count the spares apart
+# A spare buffer or inverter is dont_touch with its output open until a metal change puts it to use,
+# and even then it is no hold buffer, so spares are sorted out before the hold name is matched.
 set buffers {}
+set spare_kinds [dict create]
+set spare_unused 0
+set spare_used {}
 foreach inst [$block getInsts] {
+  if { [string first $spare_prefix [$inst getName]] == 0 } {
+    set master_name [[$inst getMaster] getName]
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        set driving 1
+      }
+    }
+    if { [regexp {^(BUF|INV|HB)} $master_name] } {
+      dict incr spare_kinds "buffers and inverters"
+      if { $driving } {
+        lappend spare_used [$inst getName]
+      } elseif { [$inst isDoNotTouch] } {
+        incr spare_unused
+      }
+    } elseif { [regexp {^(SDF|DFF)} $master_name] } {
+      dict incr spare_kinds flops
+    } elseif { [string match TIE* $master_name] } {
+      dict incr spare_kinds ties
+    } else {
+      dict incr spare_kinds gates
+    }
+    continue
+  }
   if { ![regexp $hold_name [$inst getName]] } {
     continue
   }
@@ -102,6 +136,18 @@ foreach inst [$block getInsts] {
 }
 if { [llength $buffers] == 0 } {
   utl::error FLW 62 "no hold buffers in $::env(REPORT_ODB)"
+}
+if { [dict size $spare_kinds] == 0 } {
+  puts "Spare cells: none named $spare_prefix*"
+} else {
+  puts "Spare cells named $spare_prefix*, none counted as a hold buffer:\
+    [join [lmap {kind number} $spare_kinds {format "%d %s" $number $kind}] {, }]"
+  set spare_buffers [expr {[dict exists $spare_kinds "buffers and inverters"] ? [dict get $spare_kinds "buffers and inverters"] : 0}]
+  puts "Spare buffers and inverters: $spare_unused dont_touch with the output open, [llength $spare_used] driving a net,\
+    [expr {$spare_buffers - $spare_unused - [llength $spare_used]}] open but free to repair"
+  foreach name [lrange $spare_used 0 9] {
+    puts "  spare in use: $name"
+  }
 }
 
 puts ""
@@ -805,8 +851,10 @@ proc buffers_by {class key_command} {
 # Clock arrival at flop and memory clock pins, by the port at the root of each tree
 # Pins the timer gives no arrival are counted apart, because a clock the mode stops leaves their
 # paths untimed.
+# Spare flops whose clock pin is on no tree are counted apart, since their clock is tied.
 set tree_arrivals [dict create]
 set tree_pins [dict create]
+set spare_flops_off_tree 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { ![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]] } {
@@ -817,6 +865,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set tree [tree_of $iterm]
+  if { $tree == "-" && [string first $spare_prefix [$inst getName]] == 0 } {
+    incr spare_flops_off_tree
+    continue
+  }
   dict incr tree_pins $tree
   set arrival [clock_arrival [sta::find_pin [$iterm getName]]]
   if { $arrival != "" } {
@@ -840,6 +892,7 @@ foreach tree [lsort [dict keys $tree_pins]] {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 puts "Untimed pins have no clock arrival in this mode. The tree is named by its clock port, - where none is found."
+puts "Spare flops on no tree, left out of the table: $spare_flops_off_tree"
 
 # Split the crossing class by launch and capture tree
 proc tree_pair {record} {

@@ -1,7 +1,7 @@
 # Placement repair and legalization
 source [file dirname [info script]]/load.tcl
 
-load_stage 4_1_global_place.odb
+load_stage 4_2_spares.odb
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -71,8 +71,9 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 
-# Count cells and the SLVT share
+# Count cells and the SLVT share, spares apart
 set cells 0
+set spares 0
 set slvt 0
 set area 0.0
 set used 0.0
@@ -82,6 +83,10 @@ foreach inst [$block getInsts] {
   set inst_area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   set used [expr {$used + $inst_area}]
   if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" } {
+    continue
+  }
+  if { [string match $::env(SPARE_PREFIX)* [$inst getName]] } {
+    incr spares
     continue
   }
   incr cells
@@ -94,6 +99,7 @@ set report [open $reports/place.txt w]
 puts $report [format "setup_wns_ps        %.1f" $wns]
 puts $report [format "setup_tns_ps        %.1f" $tns]
 puts $report [format "cells               %d" $cells]
+puts $report [format "spare_cells         %d" $spares]
 puts $report [format "cell_area_um2       %.1f" $area]
 puts $report [format "slvt_pct            %.1f" [expr {100.0 * $slvt / $cells}]]
 set core [$block getCoreArea]

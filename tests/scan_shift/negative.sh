@@ -18,25 +18,32 @@ if ! NETLIST_ODB=$good NETLIST_OUT=$work/good.v \
   exit 1
 fi
 
-# Damage three copies
-for damage in swap enable cut; do
+# Damage four copies
+for damage in swap enable cut spare; do
   if ! python3 tests/scan_shift/doctor.py "$work/good.v" $damage "$work/$damage.v"; then
     echo "scan_shift test: FAIL, the $damage damage could not be made"
     exit 1
   fi
 done
 
-# Shift the undamaged and the damaged netlists side by side
-echo "scan_shift test: shifting the undamaged netlist and three damaged copies"
+# Shift the undamaged and the damaged netlists, four at a time
+echo "scan_shift test: shifting the undamaged netlist and four damaged copies"
+names=(good swap enable cut spare)
 pids=()
-for name in good swap enable cut; do
-  bash tests/scan_shift/run.sh "$work/$name.v" "$report" > "$work/$name.log" 2>&1 &
-  pids+=($!)
-done
 statuses=()
-for pid in "${pids[@]}"; do
-  wait "$pid"
-  statuses+=($?)
+for index in "${!names[@]}"; do
+  if [ "$index" -ge 4 ]; then
+    wait "${pids[index - 4]}"
+    statuses[index - 4]=$?
+  fi
+  bash tests/scan_shift/run.sh "$work/${names[index]}.v" "$report" > "$work/${names[index]}.log" 2>&1 &
+  pids[index]=$!
+done
+for index in "${!pids[@]}"; do
+  if [ -z "${statuses[index]:-}" ]; then
+    wait "${pids[index]}"
+    statuses[index]=$?
+  fi
 done
 
 # Expect the undamaged netlist to pass, and each damage to fail on its own chains
@@ -72,6 +79,16 @@ expect good "${statuses[0]}"
 expect swap "${statuses[1]}" 2 5
 expect enable "${statuses[2]}" 7
 expect cut "${statuses[3]}" 11
+expect spare "${statuses[4]}"
+
+# Expect the spare that drives a logic net to be named
+line=$(grep "^scan_shift: on no chain: .*(spare with QN on " "$work/spare.log" | tail -1) || true
+if [ -z "$line" ]; then
+  echo "scan_shift test: the spare flop that drives a logic net is not reported on no chain"
+  failed=1
+else
+  echo "  caught: $line"
+fi
 if [ $failed -ne 0 ]; then
   echo "scan_shift test: FAIL, logs in $work"
   exit 1

@@ -2,6 +2,7 @@
 # Scan chain tracing and shift judgement
 import argparse
 import json
+import os
 import random
 import re
 import sys
@@ -10,6 +11,7 @@ from netlist import Netlist, plain_name
 
 CHAINS = 16
 PORT = re.compile(r"^scan_out\[(\d+)\]$")
+SPARE_INPUTS = ("CLK", "D", "SE", "SI")
 
 
 def follow(netlist, net):
@@ -110,6 +112,38 @@ def trace(netlist, index):
     return chain
 
 
+def tie_net(netlist, net):
+    """Tell whether a net is a constant or is driven by a tie cell alone."""
+    for _ in range(16):
+        if net in ("1'b0", "1'b1"):
+            return True
+        drivers = netlist.drivers.get(net, [])
+        if len(drivers) != 1:
+            return False
+        name, pin = drivers[0]
+        if name != "=":
+            return netlist.cells[name][0].startswith(("TIEHI", "TIELO"))
+        net = pin
+    return False
+
+
+def spare_problem(netlist, name, prefix):
+    """Return why a flop on no chain is not an unused spare, or None if it is one."""
+    if not plain_name(name).startswith(prefix):
+        return "not a spare"
+    pins = netlist.cells[name][1]
+    output = pins.get("QN")
+    if output:
+        return f"spare with QN on {plain_name(output)}, {len(netlist.loads.get(output, []))} loads"
+    for pin in SPARE_INPUTS:
+        net = pins.get(pin)
+        if not net:
+            return f"spare with {pin} open"
+        if not tie_net(netlist, net):
+            return f"spare with {pin} on {plain_name(net)}, not a tie net"
+    return None
+
+
 def read_report(path):
     planned = {}
     with open(path) as report:
@@ -143,6 +177,12 @@ def patterns(lengths):
 
 
 def prepare(arguments):
+    prefix = os.environ.get("SPARE_PREFIX", "spare_")
+    source = "from SPARE_PREFIX" if "SPARE_PREFIX" in os.environ else "by default, SPARE_PREFIX unset"
+    if not prefix:
+        print("scan_shift: FAIL, SPARE_PREFIX is empty, so every flop would count as a spare")
+        return 1
+    print(f"scan_shift: spare flops are named {prefix}* ({source})")
     netlist = Netlist(arguments.netlist)
     if netlist.unparsed:
         print(f"scan_shift: FAIL, {len(netlist.unparsed)} netlist statements not understood, first: "
@@ -172,6 +212,24 @@ def prepare(arguments):
     on_chains = sum(chain["length"] for chain in chains)
     print(f"scan_shift: traced {on_chains} of {scan_flops} scan flops on {CHAINS} chains")
 
+    # Sort the unchained flops
+    traced_names = {name for chain in chains for name in chain["flops"]}
+    unused_spares = 0
+    unchained = []
+    for name, (cell, _) in sorted(netlist.cells.items()):
+        if not cell.startswith("SDF") or name in traced_names:
+            continue
+        problem = spare_problem(netlist, name, prefix)
+        if problem is None:
+            unused_spares += 1
+        else:
+            unchained.append([plain_name(name), problem])
+    print(f"scan_shift: {unused_spares} unused spare flops, on no chain as planned")
+    for name, problem in unchained[:20]:
+        print(f"scan_shift: on no chain: {name} ({problem})")
+    if len(unchained) > 20:
+        print(f"scan_shift: on no chain: {len(unchained) - 20} more")
+
     # Write one 16-bit word a cycle, chain 0 in the rightmost bit
     lengths = [max(chain["length"], 1) for chain in chains]
     streams = patterns(lengths)
@@ -183,7 +241,8 @@ def prepare(arguments):
             stimulus.write(word + "\n")
     with open(arguments.chains, "w") as output:
         json.dump({"chains": chains, "cycles": cycles, "scan_flops": scan_flops,
-                   "on_chains": on_chains}, output, indent=1)
+                   "on_chains": on_chains, "unused_spares": unused_spares, "unchained": unchained},
+                  output, indent=1)
     print(f"scan_shift: {cycles} shift cycles written to {arguments.stimulus}")
     return 0
 
@@ -237,11 +296,18 @@ def judge(arguments):
             failed += 1
         print(f"scan_shift: {index:>5} {chain['domain']:>8} {chain['length']:>6} {chain['parity']:>6} "
               f"{checked:>7} {wrong:>5}  {verdict}" + ("" if not problems else "  " + "; ".join(problems)))
-    unchained = traced["scan_flops"] - traced["on_chains"]
-    if failed or unchained:
-        print(f"scan_shift: FAIL, {failed} of {CHAINS} chains wrong, {unchained} scan flops on no chain")
+
+    # Count the unchained flops but the unused spares
+    spares = traced["unused_spares"]
+    unchained = traced["scan_flops"] - traced["on_chains"] - spares
+    print(f"scan_shift: {spares} unused spare flops, on no chain as planned")
+    for name, problem in traced["unchained"][:20]:
+        print(f"scan_shift: on no chain: {name} ({problem})")
+    if failed or unchained or traced["unchained"]:
+        print(f"scan_shift: FAIL, {failed} of {CHAINS} chains wrong, "
+              f"{max(unchained, len(traced['unchained']))} scan flops on no chain")
         return 1
-    print(f"scan_shift: PASS, {CHAINS} chains shift {traced['on_chains']} flops")
+    print(f"scan_shift: PASS, {CHAINS} chains shift {traced['on_chains']} flops, {spares} unused spare flops left out")
     return 0
 
 
