@@ -1,0 +1,117 @@
+spares-01: spare islands, development runs
+==========================================
+
+Release 1.4 builds the saturation count from the sources and places spare
+islands after global placement (the plan, section Spare cells). These runs
+tried the insertion stage and the spare report before signoff-10.
+
+spares-01a: the draft islands to GDS
+------------------------------------
+
+The merged sources of b460abf and the draft insertion stage (26 islands of
+24 cells, 624 spares: three west and three east islands at a sixth, a half
+and five sixths of the core height) ran to GDS at 8 threads in a worktree of
+their own (``make gds THREADS=8``). The stage stopped twice before it wrote
+a database, and both fixes went into the stage:
+
+::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net spare_west0_lo
+   [ERROR FLW-0008] 1144 supply pins are unconnected
+
+A tie net set ``dont_touch`` takes no new pin, and ``global_connect`` skips
+``dont_touch`` cells without a message. Pins, supplies and ties are now
+connected first and ``dont_touch`` is set last. The stage then took 13 s.
+
+After placement every spare tie net still held its island's pins (the
+placement stage's ``repair_tie_fanout`` inserted 27 TIEHIx1 and 4 TIELOx1
+for the function only), and the largest distance of a spare from its
+island's centre was 3.6 um. Stage times: synthesis 79 s, floorplan and grid
+118 s, global placement 247 s, spares 13 s, placement 65 s, tree 499 s,
+shift hold 84 s, global route 275 s, detailed route 2,541 s, ECO 4,010 s,
+GDS 37 s.
+
+The ECO check of the final database (the flow's own estimate on the routed
+extraction), against release 1.2's (signoff-09's rebuild of signoff-08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - spares-01a
+   * - func setup SS / FF
+     - +39.2 / +179.9 ps
+     - +21.9 / +179.1 ps
+   * - func hold SS / FF
+     - +21.4 / +10.1 ps
+     - +23.5 / +8.9 ps
+   * - shift setup SS / FF
+     - +794.9 / +883.6 ps
+     - +799.3 / +882.7 ps
+   * - shift hold SS / FF
+     - +11.2 / +9.0 ps
+     - +19.2 / +9.7 ps
+   * - synthesized cells
+     - 54,129
+     - 54,639
+   * - cells at placement (spares apart)
+     - 53,033
+     - 53,567 and 624 spares
+
+The worst ``core_clk`` path is now in the matrix
+(``matrix.four.columns[3].phase_a_q[1]`` to ``column.iq_sum_q[17]``, +21.9
+ps), where the clip test loads the layer sum. Release 1.3's ECO had kept the
+layer-sum cells in place and read +37.8 ps there; the rebuilt netlist maps
+the sum and the test together.
+
+The spare report of the final database (the report script of 25b59af with
+the draft's island table) failed one check:
+
+::
+
+   FAIL leaf_distance: 4 of 56 flop clocks: spare_west0_SDFHx1_0: nearest core_clk leaf
+   with room clknet_leaf_2_core_clk_buffered_regs at 73.84 um; ...
+
+Only 46 of the 469 clock leaves are not behind a clock gate, and the west
+strip holds no register but the APB ones in its north.
+
+spares-01b: the islands of the review, through the tree
+-------------------------------------------------------
+
+The review (the design review's rows P1 to P14) found the same leaf misses on
+release 1.2's placement, and the spare report showed that the west strip's
+south island was the nearest island of no cell. The islands were moved as the plan now gives them: four east
+islands at an eighth to seven eighths of the core height, with rx_clk in the
+second, beside the RX registers; apb_clk in the first north channel, beside
+the APB leaves; and three west islands, since the first of four took the
+nearest-island role of no cell and lay 79.5 um from an ungated leaf with
+room. The flop bound became 60 um, from the hold margin (the plan, section
+Bounds), in place of the draft's 20 um from the leaf span, which the tree
+stage does not keep on every leaf.
+
+From spares-01a's globally placed database, the spare, placement and tree
+stages of 25b59af's scripts ran at 6 threads in a scratch folder. On its
+tree database:
+
+::
+
+   spare_report: 27 islands, 648 spare cells, 55627 standard cells outside the spares
+   spare_report: 469 clock leaf nets (core_clk 46, core_clk gated 404, apb_clk 8, rx_clk 11), 54 spare flops
+   spare_report: PASS, 9 of 9 checks passed
+
+   design report: core 280.800 x 140.400 um, 20 macros, 56275 standard cells: 55627 of the function, 648 spares
+   design report: spares 648 cells, 79.9 um2, 0.31% of the core outside the macros, 1.16% of the function's cells
+
+   scan_shift: PASS, 16 chains shift 6487 flops, 54 unused spare flops left out
+
+The largest distance of a function cell from a complete island was 37.2 um
+in spares-01a (limit 40), and the farthest spare flop from an ungated leaf
+with room lay 51.5 um from it (limit 60). The spare report's negative test
+failed all five damaged copies (a floating input, a driven output, a deleted
+cell, a flop moved 60 um, a flop clocked from a leaf), and the 14 core_clk
+chains came out at 435 flops each.
+
+Not run on these databases: the sign-off, ``make hold-buffers``, power and
+IR. signoff-10 (runs/signoff-10.rst) is the first full run of the final
+islands.

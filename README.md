@@ -20,14 +20,30 @@ and what the top needs to close around the block is in
 
 ## Status
 
-**Release 1.3** is release 1.2's routed database plus one functional ECO:
+**Release 1.4** is under way and not yet signed off. The saturation count of
+release 1.3 is now in the sources (rtl, model, testbench and test cases, the
+testbench equal to the locked one), and the flow builds it from synthesis
+on. Spare cells are designed into the base for a later metal-only change: 27
+islands of 24 cells (648 spares, 1.16% of the function's cells) placed after
+global placement by `flow/scripts/spares.tcl` and held to the plan's bounds
+by `make spare-report` (the plan, section Spare cells). The development runs
+are in [runs/spares-01.rst](runs/spares-01.rst). signoff-10, the clean `make
+signoff` of 25b59af, is running; until its record lands, the table below is
+release 1.3's.
+
+**Release 1.3** is rebuilt from its own commit, 9ce8f71, whose `make
+signoff` rebuilds release 1.2's database and applies the release 1.3 ECO;
+its records are [runs/signoff-09.rst](runs/signoff-09.rst),
+[runs/release-1.3.rst](runs/release-1.3.rst) and
+[runs/eco-saturation-01.rst](runs/eco-saturation-01.rst). The paragraphs
+below describe it as that commit built it. Release 1.3 is release 1.2's
+routed database plus one functional ECO:
 the TX saturation count and its interrupt (the specification's section TX
-saturation count). Release 1.2's sources and flow stay as they are, so `make`
-still rebuilds its database byte for byte. The change is a set of patches in
-`eco/saturation/`, which `make saturation-copy` applies to a copy under
-`build/saturation/`, and `make saturation-eco` applies it to the routed
-database as a stage of its own, at 8 threads (the plan, section Release 1.3:
-saturation count). `signoff/bwf_saturation.toml` signs the result off with the
+saturation count). Release 1.2's sources and flow stayed as they were, so
+`make` rebuilt its database byte for byte. The change was a set of patches
+in `eco/saturation/`, which `make saturation-copy` applied to a copy under
+`build/saturation/`, and `make saturation-eco` applied it to the routed
+database as a stage of its own, at 8 threads. `signoff/bwf_saturation.toml` signs the result off with the
 same limits, a `[frozen]` table against release 1.2's database and the ECO's
 own goals.
 
@@ -169,25 +185,28 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and coverage on the RTL through `signoff`, the flow through global placement, `signoff --early` on the placed database, the floorplan check with its negative test, and the release 1.3 patched copy's bench on its RTL |
-| `make signoff` | the flow to GDS and the whole `signoff run` of release 1.2's database, then the release 1.3 ECO, its GDS and hand-off views, `signoff run signoff/bwf_saturation.toml` and the own checks below on the ECO database; `SIGNOFF_RUN_ARGS` and `SATURATION_SIGNOFF_ARGS` take `--record`, which renews runs/signoff.csv |
-| `make saturation-copy` | the frozen sources copied to `build/saturation/` with the release 1.3 patches of `eco/saturation/` applied |
-| `make saturation-eco saturation-gds saturation-views` | the release 1.3 ECO on the final database of `build/bwf/`, written to `build/bwf_saturation/`, with its GDS and views in `build/views_saturation/` |
+| `make ci` | the test command: bench (the saturation runs included), mutants and coverage on the RTL through `signoff`, the flow through global placement and the spare islands, `signoff --early` on the globally placed database, the floorplan check with its negative test |
+| `make signoff` | the flow to GDS, the whole `signoff run signoff/bwf.toml`, the hand-off views and the own checks below on the final database; `SIGNOFF_RUN_ARGS` takes `--record`, which renews runs/signoff.csv |
 | `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO repairs the routed database, and `ECO_REPAIR=0` leaves it as routed |
 | `make views` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin order in `build/views/` ([doc/integration.rst](doc/integration.rst)) |
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
-| `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation; the four-state reset test; the scan shift through every chain |
+| `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation, spares counted apart; the four-state reset test; the scan shift through every chain |
+| `make spare-report` | each spare island's cells, places and distances on the final database, held to the plan's bounds, written to `build/bwf/reports/spare_report.txt` and shipped as `build/views/bwf_spares.txt` |
 | `make lane-report integration-check` | each TX lane against its forwarded clock and each RX lane's margin at SS and FF; the views timed with the DAC and ADC black boxes, and the abstract checked against the GDS and pin order |
 | `make hold-buffers` | hold buffers by stage and path class, per mode and corner, with each memory's input groups ([Hold buffers by path class](runs/hold-01.rst)); a stage database needs `REPORT_PARASITICS=placement` |
-| `make design-report-test four-state-test scan-shift-test skew-report-test floorplan-check-test lane-report-test integration-check-test eco-check-test` | each own check on a damaged input, where it must fail |
+| `make design-report-test four-state-test scan-shift-test skew-report-test floorplan-check-test lane-report-test integration-check-test eco-check-test spare-report-test` | each own check on a damaged input, where it must fail |
 | `make cone-report` | setup slack at SS of the register-write cone at placement, after the tree and at global route (`CONE_RESULTS`, `CONE_OUT`) |
-| `bash tests/columns3/run.sh` | the three-column build against its schedule; `bash build/saturation/tests/columns3/run.sh` runs the patched copy's |
+| `bash tests/columns3/run.sh` | the three-column build against its schedule, with the saturation count and interrupt |
 | `bash tests/strobe_gap/run.sh` | the strobe case of the specification's section Weights and beams |
 | `bash tests/tx_launch/negative.sh` | the bench's TX launch check on a copy with the lane registers on the falling edge, where it must fail |
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
-`make ci` runs the function checks beside the flow through global placement,
-at 11 and 4 cores until release 1.3. On a clean clone of 99fac7d with an empty HOME and an
+`make ci` runs the function checks (11 cores) beside the flow through global
+placement and the spare islands (4 cores). A clean clone of 25b59af (release
+1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
+detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
+s, early sign-off 97 s). Before release 1.4 the split was 11 and 4 cores
+until release 1.3. On a clean clone of 99fac7d with an empty HOME and an
 otherwise empty environment, beside the `make signoff` run of 99fac7d, it
 passed all 5 steps in 22 minutes 5 seconds (bench, mutants and coverage
 1,325 s, flow to global placement 613 s, early sign-off 152 s). 266fea8
