@@ -225,7 +225,7 @@ scan-shift:
 	bash tests/scan_shift/run.sh $(FINAL_ODB) $(RESULTS_DIR)/reports/scan_chains.txt
 
 scan-shift-test:
-	bash tests/scan_shift/negative.sh $(RESULTS_DIR)/4_place.odb
+	bash tests/scan_shift/negative.sh $(FINAL_ODB)
 
 # The project's own checks of the final database run one after another, beside the sign-off run
 # and the four-state test. The integration check reads the hand-off views, so views comes before it.

@@ -245,3 +245,28 @@ stage builds the forwarded-clock chains.
      - 0
      - 55,948 cells
      - signoff-09.rst, release-1.3.rst, eco-saturation-01.rst
+   * - spares-01a
+     - merged sources of b460abf with the draft spare islands (26 of 24
+       cells), 8 threads
+     - GDS; ECO check met in func and shift; spare report failed on the leaf
+       bound (4 of 56 flop clocks, west islands)
+     - +21.9 (ECO check; matrix)
+     - 0
+     - met at SS and FF (FF func +8.9, shift +9.7); 2,218 hold buffers, 1,144
+       on memory inputs (``make hold-buffers``)
+     - 0
+     - 0
+     - 54,639 synthesized, 624 spares
+     - spares-01.rst
+   * - spares-01b
+     - the spare, placement and tree stages of 25b59af on spares-01a's
+       global placement, 6 threads
+     - tree; spare report 9 of 9, design report, scan shift (16 chains, 54
+       spares left out), spare report negative test 5 of 5
+     - not judged
+     - -
+     - 1,033 hold buffers at the tree stage, as in spares-01a
+     - -
+     - -
+     - 648 spares, 1.16% of the function
+     - spares-01.rst

@@ -76,6 +76,27 @@ the draft's island table) failed one check:
 Only 46 of the 469 clock leaves are not behind a clock gate, and the west
 strip holds no register but the APB ones in its north.
 
+``make hold-buffers`` on spares-01a's final database traced 2,218 hold
+buffers in func mode at FF, 1,144 of them on memory inputs (release 1.2:
+1,651 and 432; release 1.4's budget: at most 1,900 and 500). 961 of the 1,144
+came from the tree stage, whose hold repair inserted 1,033 buffers (release
+1.2: 399). The tree stage moves each memory's clock to the tree buffer that
+gives its inputs hold at FF, as far as its input setup at SS keeps 65 ps
+(``MEMORY_SETUP_FLOOR_PS``). In this netlist the banks' chip-enable paths
+are longer: ``weights_unit.copy_pending_q`` reaches ``bank_a5``'s ``ce_in``
+through 15 cells at 13.7 ps of setup slack at the tree stage, so the search
+swung ``bank_a5`` between 300 ps (setup 13.5 ps) and 403 ps (hold −98.5 ps)
+and ended six banks between −20.7 and −77.8 ps of input hold:
+
+::
+
+   Memory clocks: weights_unit.bank_a5.macro   clock  299.7/ 195.0 ps, input setup   13.5, input hold  -20.7, read hold  174.6
+   Memory clocks: weights_unit.bank_b5.macro   clock  362.2/ 236.1 ps, input setup  119.5, input hold  -77.8, read hold  202.9
+
+Release 1.2's banks ended between −18.3 and +34.2 ps. The spares are not the
+cause: spares-01b and signoff-10, with other islands, gave the same memory
+clocks to 0.1 ps and the same 1,033 hold buffers at the tree stage.
+
 spares-01b: the islands of the review, through the tree
 -------------------------------------------------------
 

@@ -434,12 +434,24 @@ proc scan_loads {net} {
 
 # Check scan chains: each from scan_in to scan_out within one clock domain, never ending on a
 # synchronizer's first stage
+# An unused spare flop (named by SPARE_PREFIX, QN open) is on no chain by design and is counted apart
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if { [string match SDF* [[$inst getMaster] getName]] } {
-    incr scan_flops
+  if { ![string match SDF* [[$inst getMaster] getName]] } {
+    continue
   }
+  set output [$inst findITerm QN]
+  if { $spare_prefix != "" && [string first $spare_prefix [$inst getName]] == 0
+       && ($output == "NULL" || [$output getNet] == "NULL") } {
+    incr spare_flops
+    continue
+  }
+  incr scan_flops
 }
+puts "floorplan check: $spare_flops unused spare flops left out of the scan count"
+
 set chains 0
 set chained 0
 set problems {}

@@ -114,6 +114,12 @@ proc sweepable {inst} {
   if { [$master isBlock] || [$master getType] != "CORE" || [$inst isDoNotTouch] } {
     return 0
   }
+
+  # Keep spares, whose outputs drive nothing by design; spare flops are not dont_touch
+  set prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+  if { $prefix != "" && [string first $prefix [$inst getName]] == 0 } {
+    return 0
+  }
   if { [regexp $::env(ECO_KEEP_MASTERS) [$master getName]] } {
     return 0
   }
