@@ -97,6 +97,19 @@ Release 1.2's banks ended between −18.3 and +34.2 ps. The spares are not the
 cause: spares-01b and signoff-10, with other islands, gave the same memory
 clocks to 0.1 ps and the same 1,033 hold buffers at the tree stage.
 
+The bank's window is set by skew more than by logic depth. On the path above
+the launching register's leaf arrives at 334 ps at SS and the bank's clock,
+moved early for the hold of its data inputs, at 266 ps, so the chip-enable
+path loses 69 ps to skew (spares-01a's tree database, SS, placement
+estimate). A trial (spares-01c) held every memory clock pin
+80 ps early while placement repaired setup, so that repair would shorten the
+paths into the memories before the tree: placement repaired 4 more endpoints
+and the tree stage then inserted 994 hold buffers instead of 1,033. That is
+not the lever, and the trial did not go further. What is left is to clock
+the banks' enable registers from an earlier leaf, or to move the enable
+decode a cycle ahead in the RTL, for which this record is the report that an
+RTL change after the freeze needs.
+
 spares-01b: the islands of the review, through the tree
 -------------------------------------------------------
 
