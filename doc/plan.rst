@@ -187,11 +187,13 @@ straight from registers, so a memory clocked with its registers needs about
 three hold buffers on each input. Once the tree is timed, each copy therefore
 moves to the tree buffer whose input arrival brings the memory's worst input
 hold slack at FF to 10 ps, as far as the memory's input setup slack at SS
-keeps 65 ps and the hold slack of its read paths keeps 20 ps. The codebook
-and pilot memories have over 400 ps of input setup slack and move freely. The
-weight banks keep only 90 to 230 ps, their write data come through the row
-buffer's select logic, and their short and long input paths leave some hold
-buffers that no clock arrival removes.
+stays positive and the hold slack of its read paths keeps 20 ps. A setup pass
+then brings the memories' inputs back to the flow's 25 ps margin, which took
+four threshold swaps on the banks' enable paths in the run that chose it. The
+codebook and pilot memories have over 400 ps of input setup slack and move
+freely. The weight banks' enable paths are long, their write data come
+through the row buffer's select logic, and their short and long input paths
+leave some hold buffers that no clock arrival removes.
 
 In scan shift the one test clock drives all three trees. The ``apb_clk`` tree
 alone is about 100 ps deep at SS against about 300 ps for ``core_clk``, so

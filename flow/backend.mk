@@ -29,9 +29,11 @@ MEMORY_CLOCK_LEVELS = 2
 MEMORY_CLOCK_RADIUS = 100
 # Once the tree is timed, each memory's copy moves to the tap that brings its worst input hold slack
 # at FF to MEMORY_HOLD_TARGET_PS, as far as its input setup slack at SS keeps MEMORY_SETUP_FLOOR_PS
-# and the hold of its read paths keeps MEMORY_READ_HOLD_FLOOR_PS.
+# and the hold of its read paths keeps MEMORY_READ_HOLD_FLOOR_PS. A setup pass then restores the
+# flow's margin on the memories' inputs. With a floor of 65 ps and no such pass, the banks' enable
+# paths held their clocks late and the tree stage inserted 1,033 hold buffers (signoff-10).
 MEMORY_HOLD_TARGET_PS = 10
-MEMORY_SETUP_FLOOR_PS = 65
+MEMORY_SETUP_FLOOR_PS = 0
 MEMORY_READ_HOLD_FLOOR_PS = 20
 
 # Clocks delayed at their port to the reference clock's mean insertion at SS

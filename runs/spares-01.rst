@@ -110,6 +110,38 @@ the banks' enable registers from an earlier leaf, or to move the enable
 decode a cycle ahead in the RTL, for which this record is the report that an
 RTL change after the freeze needs.
 
+A second trial (spares-01d, after signoff-10 had started) let the memory
+clocks move until their input setup at SS reaches 0 ps instead of 65 ps
+(``MEMORY_SETUP_FLOOR_PS``) and ran a setup pass after the move, before hold
+repair. From the same globally placed database of 25b59af, at 4 threads, the
+tree stage's setup pass found the banks' enable paths at −10.7 ps and brought
+them to the 25 ps margin with four threshold swaps:
+
+::
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -10.664 | -10661.4 | -26.8 | 7 | weights_unit.bank_b2.macro/ce_in
+final |  0 |  4 |  0 |  0 |  0 | +0.0% |  25.552 | -10650.8 |   0.0 | 0 | cal.solver.next_i\[7\]$_SDFFE_PP0P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - signoff-10 (floor 65 ps)
+     - spares-01d (floor 0 ps and a setup pass)
+   * - hold buffers from the tree stage
+     - 1,033
+     - 316
+   * - hold buffers in all, func at FF
+     - 2,109 (2,225 after the ECO)
+     - 1,348, 361 on memory inputs
+   * - setup WNS at SS, hold WNS at FF
+     - +24.4, +5.0 ps
+     - +25.5, +5.4 ps
+
+(``make hold-buffers`` with ``REPORT_PARASITICS=placement`` on the global
+route database.) The change is in the flow after signoff-10 and has not run
+to GDS; the next full run of release 1.4 is its test.
+
 spares-01b: the islands of the review, through the tree
 -------------------------------------------------------
 

@@ -293,6 +293,11 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Restore setup on the paths into the memories that moved earlier
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_passes 10000
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
 
 # Legalize
