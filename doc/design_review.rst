@@ -428,7 +428,7 @@ placed database and measured the result.
        so 572 spares had no supply and the stage's supply check stopped.
      - serious
      - ``global_connect`` runs before any cell is held.
-     - the stage's supply check; LVS of the first full run
+     - the stage's supply check; LVS of signoff-10 (clean)
    * - P3
      - The flop bound of 20 um to a leaf with room failed for 13 of 56 flop
        and clock pairs, all in the west and east islands, and its
@@ -440,7 +440,8 @@ placed database and measured the result.
        ps margin. Only leaves that are not behind a clock gate count. The
        west strip's empty south lost its island, apb_clk moved to the first
        north channel and rx_clk to the east island beside the RX registers.
-     - ``make spare-report`` on the final database (leaf_distance)
+     - ``make spare-report`` on the final database (leaf_distance: 51.5 um
+       in signoff-10)
    * - P4
      - A fix to a register behind a clock gate needs a leaf of that gate, and
        the nearest ungated leaf can lie far away.
@@ -495,7 +496,7 @@ placed database and measured the result.
      - No change. The tie nets span about 5 um (4.6 ps slew at placement,
        limit 320 ps), and no fanout or capacitance limit applies. A used
        gate keeps its unused inputs on the tie net.
-     - electrical and structure checks of the first full sign-off
+     - electrical and structure checks of signoff-10 (pass, no entry)
    * - P11
      - Repair, tree, leaf repair and legalization could resize, buffer, move
        or remove spares.
@@ -503,8 +504,8 @@ placed database and measured the result.
      - None seen on place and the tree: every spare kept its master and tie
        nets, no output was connected, no spare flop joined a clock net, and
        the largest distance from an island's centre was 3.8 um.
-     - spare report on the final database (mix, inputs, outputs, spread,
-       scan and clock)
+     - spare report on signoff-10's final database (mix, inputs, outputs,
+       spread, scan and clock: pass)
    * - P12
      - The placement report counted spares as function cells.
      - minor
@@ -524,5 +525,5 @@ placed database and measured the result.
      - note
      - None beforehand; spare flops' outputs stay unknown in simulation and
        drive nothing.
-     - equiv, gatesim, rtl, structure and clocks of the first full sign-off;
-       four-state and scan-shift on the final database
+     - equiv, gatesim, rtl, structure and clocks of signoff-10 (all pass,
+       no entry); four-state and scan-shift on its final database (pass)

@@ -270,3 +270,28 @@ stage builds the forwarded-clock chains.
      - -
      - 648 spares, 1.16% of the function
      - spares-01.rst
+   * - signoff-10
+     - make signoff of a clean clone of 25b59af (merged sources and spare
+       islands), 8 threads, run once to its end
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), views and own checks (all
+       but the integration check pass; spare report 9 of 9); release 1.4's
+       first full run
+     - +1.2 (sign-off, TX lanes); worst core_clk +30.0 (matrix)
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +4.2, func +9.0);
+       2,225 hold buffers, 1,140 on memory inputs, over the budget
+     - 0
+     - 0
+     - 56,887 cells and 648 spares
+     - signoff-10.rst
+   * - spares-01d
+     - c35e18e's tree stage (memory setup floor 0 ps, setup pass after the
+       memory clocks) on spares-01a's global placement, 4 threads
+     - global route
+     - +25.5 (global route estimate)
+     - 0
+     - FF +5.4; 1,348 hold buffers, 361 on memory inputs
+     - not judged
+     - not run
+     - -
+     - spares-01.rst
