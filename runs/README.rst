@@ -274,8 +274,9 @@ stage builds the forwarded-clock chains.
      - make signoff of a clean clone of 25b59af (merged sources and spare
        islands), 8 threads, run once to its end
      - GDS, sign-off (SIGNOFF PASS, 28 checks), views and own checks (all
-       but the integration check pass; spare report 9 of 9); release 1.4's
-       first full run
+       but the integration check pass; spare report 9 of 9), release run
+       (SIGNOFF PASS, 29 checks, record 20 of 20); release 1.4's first full
+       run
      - +1.2 (sign-off, TX lanes); worst core_clk +30.0 (matrix)
      - 0
      - met at SS, TT and FF in func and shift (FF shift +4.2, func +9.0);
@@ -283,7 +284,7 @@ stage builds the forwarded-clock chains.
      - 0
      - 0
      - 56,887 cells and 648 spares
-     - signoff-10.rst
+     - signoff-10.rst, release-1.4.rst
    * - spares-01d
      - c35e18e's tree stage (memory setup floor 0 ps, setup pass after the
        memory clocks) on spares-01a's global placement, 4 threads

@@ -9,7 +9,7 @@ folder, ran ``make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record -j 7"`` once
 from start to end with no stop and no change, from 22:16 to 02:00 (13,451 s).
 ``signoff run signoff/bwf.toml --release --record -j 14`` then ran in the
 same checkout on the same database with its own output folder
-(runs/release-1.4.rst). 25b59af holds the merged saturation count and the
+(runs/release-1.4.rst: SIGNOFF PASS, 29 checks, record 20 of 20). 25b59af holds the merged saturation count and the
 spare islands of the plan's section Spare cells. It is the first full run of
 release 1.4; the development runs before it are in runs/spares-01.rst.
 

@@ -38,7 +38,8 @@ s, its sign-off step gave **SIGNOFF PASS** (28 checks) and renewed the
 integration check (the row in `signoff/pending`), so `make signoff` ends
 with "10 passed, 1 failed". The spare report passed 9 of 9 on the final
 database. The release run, `signoff run signoff/bwf.toml --release` on the
-same database, is running; its record will be runs/release-1.4.rst.
+same database, gave **SIGNOFF PASS** (29 checks, record 20 of 20)
+([runs/release-1.4.rst](runs/release-1.4.rst)).
 
 Release 1.4 is **not signed off at every target**: signoff-10's database
 holds 2,225 hold buffers, 1,140 of them on memory inputs, against the budget
@@ -135,8 +136,10 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 placement and the spare islands (4 cores). A clean clone of 25b59af (release
 1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
 detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
-s, early sign-off 97 s). Before release 1.4 the split was 11 and 4 cores
-until release 1.3. On a clean clone of 99fac7d with an empty HOME and an
+s, early sign-off 97 s). A clean clone of 7d0dbbe (signoff-10's records)
+passed 5 of 5 in 1,472 s beside the release run of signoff-10, which took
+cores from it (flow 661 s). Before release 1.4 the split was 9, 4 and 2
+cores, the last for release 1.3's patched bench. On a clean clone of 99fac7d with an empty HOME and an
 otherwise empty environment, beside the `make signoff` run of 99fac7d, it
 passed all 5 steps in 22 minutes 5 seconds (bench, mutants and coverage
 1,325 s, flow to global placement 613 s, early sign-off 152 s). 266fea8
