@@ -49,7 +49,8 @@ move until their input setup reaches 0 ps and repairs setup after the move;
 at global route it gave 1,348 hold buffers, 361 on memory inputs, with setup
 at +25.5 ps. It came after signoff-10, so `make signoff` of main has not run
 to GDS, and the release needs one more full run. Every other target of
-release 1.4 is met in signoff-10.
+release 1.4 is met in signoff-10 but the integration check's row, which
+stays open as in releases 1.1 to 1.3.
 
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
