@@ -82,8 +82,7 @@ module bwf_apb #(
   localparam [2:0] APB_WAIT_LOW = 3'd2;
   localparam [2:0] APB_IDLE     = 3'd3;
   localparam [2:0] APB_WAIT_ACK = 3'd4;
-  localparam [2:0] APB_ABORT    = 3'd5;
-  localparam [2:0] APB_COMPLETE = 3'd6;
+  localparam [2:0] APB_COMPLETE = 3'd5;
 
   localparam [2:0] CORE_IDLE    = 3'd0;
   localparam [2:0] CORE_EXECUTE = 3'd1;
@@ -124,13 +123,41 @@ module bwf_apb #(
   wire apb_access = apb_psel & apb_penable & ~apb_pready;
   wire [1:0] unused_byte_address = apb_paddr[1:0];
 
-  // Run the APB access state machine
+  // The APB side is in reset while either reset is applied. The registered outputs are gated by
+  // the reset as well, so that in the cycle whose end applies the reset no access completes.
+  wire apb_side_reset = apb_reset | apb_core_reset;
+  reg  ready_held;
+  reg  error_held;
+
+  always @(*) begin
+    apb_pready = ready_held & ~apb_side_reset;
+    apb_pslverr = error_held & ~apb_side_reset;
+  end
+
+  // An access under way while the core reset is applied, or started during it, is remembered
+  // until the APB side leaves reset and then completes with an error. APB holds apb_psel from the
+  // setup phase to the completion, so the access that is pending then is the same one.
+  reg core_reset_cut;
+
   always @(posedge apb_clk) begin
     if (apb_reset) begin
+      core_reset_cut <= 1'b0;
+    end else if (apb_core_reset) begin
+      if (apb_psel) begin
+        core_reset_cut <= 1'b1;
+      end
+    end else if (apb_state == APB_IDLE && apb_access) begin
+      core_reset_cut <= 1'b0;
+    end
+  end
+
+  // Run the APB access state machine
+  always @(posedge apb_clk) begin
+    if (apb_side_reset) begin
       apb_state <= APB_SETTLE;
       request <= 1'b0;
-      apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
+      ready_held <= 1'b0;
+      error_held <= 1'b0;
       apb_prdata <= 32'd0;
     end else begin
       case (apb_state)
@@ -148,9 +175,9 @@ module bwf_apb #(
         end
         APB_IDLE: begin
           if (apb_access) begin
-            if (apb_core_reset) begin
-              apb_pready <= 1'b1;
-              apb_pslverr <= 1'b1;
+            if (core_reset_cut) begin
+              ready_held <= 1'b1;
+              error_held <= 1'b1;
               apb_prdata <= 32'd0;
               apb_state <= APB_COMPLETE;
             end else begin
@@ -162,26 +189,15 @@ module bwf_apb #(
         APB_WAIT_ACK: begin
           if (acknowledge_seen) begin
             request <= 1'b0;
-            apb_pready <= 1'b1;
-            apb_pslverr <= access_error;
+            ready_held <= 1'b1;
+            error_held <= access_error;
             apb_prdata <= read_data;
-            apb_state <= APB_COMPLETE;
-          end else if (apb_core_reset) begin
-            request <= 1'b0;
-            apb_state <= APB_ABORT;
-          end
-        end
-        APB_ABORT: begin
-          if (!acknowledge_seen) begin
-            apb_pready <= 1'b1;
-            apb_pslverr <= 1'b1;
-            apb_prdata <= 32'd0;
             apb_state <= APB_COMPLETE;
           end
         end
         default: begin
-          apb_pready <= 1'b0;
-          apb_pslverr <= 1'b0;
+          ready_held <= 1'b0;
+          error_held <= 1'b0;
           apb_state <= APB_WAIT_LOW;
         end
       endcase
@@ -304,7 +320,6 @@ module bwf_apb #(
     if (core_reset) begin
       core_state <= CORE_IDLE;
       acknowledge <= 1'b0;
-      access_error <= 1'b0;
       refold_request <= 1'b0;
       row_commit <= 1'b0;
       row_fetch <= 1'b0;
@@ -323,7 +338,6 @@ module bwf_apb #(
           end
         end
         CORE_EXECUTE: begin
-          access_error <= access_fault;
           if (write_select[SELECT_COMMAND]) begin
             refold_request <= command_code == 3'd1;
             row_commit <= command_code == 3'd2;
@@ -561,11 +575,12 @@ module bwf_apb #(
     endcase
   end
 
-  // Hold the read data until the next access
+  // Hold the response from the execute cycle until the next access executes. A core reset leaves
+  // it alone, so that the APB side, which may still take an acknowledge seen before the reset,
+  // reads the answer that the acknowledge stood for.
   always @(posedge core_clk) begin
-    if (core_reset) begin
-      read_data <= 32'd0;
-    end else if (core_state == CORE_EXECUTE) begin
+    if (!core_reset && core_state == CORE_EXECUTE) begin
+      access_error <= access_fault;
       read_data <= (access_write | access_fault) ? 32'd0 : register_word;
     end
   end

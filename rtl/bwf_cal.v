@@ -109,7 +109,9 @@ module bwf_cal (
   wire abort = collecting & (~guard | rx_error | rx_reset | correlator_fault);
   wire last_frame = (sample_index == 12'd2048) & (phase == 2'd3);
 
-  assign cal_hold = (state != IDLE) | launch;
+  // The hold starts with the launch and ends with an abort, each in the cycle that decides it, so that
+  // the stream's ready of a slot that starts at the next edge follows the decision at both ends
+  assign cal_hold = ((state != IDLE) & ~abort) | launch;
   assign cal_busy = state != IDLE;
   assign pilot_on = (state == PILOT) | start_pilot;
   assign pilot_frame = phase == 2'd0;

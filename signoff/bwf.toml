@@ -79,7 +79,7 @@ reason = "access held stable while the request is high, sampled once the synchro
 [[crossing]]
 scheme = "qualified"
 from = ["apb.read_data", "apb.access_error"]
-reason = "response held stable while the acknowledge is high, sampled once the synchronized acknowledge is seen"
+reason = "response written only in the execute cycle before the acknowledge rises and held, through a core reset too, until the next access executes on a new request; sampled once the synchronized acknowledge is seen"
 
 # Resets
 [[crossing]]

@@ -134,9 +134,10 @@ set access_capture [get_pins {apb.access_write*/D apb.access_fault*/D apb.access
 set_max_delay 941 -ignore_clock_latency -from $access_held -to $access_capture
 set_false_path -hold -from $access_held -to $access_capture
 
-# The read data and error are held from before the acknowledge rises until the next request, and the
-# APB side samples them only once the synchronized acknowledge is high
+# The read data and error are written only in the core's execute cycle, before the acknowledge rises,
+# and keep their values until the next access executes, which needs a new request; a core reset
+# leaves them alone. The APB side samples them only once the synchronized acknowledge is high.
 set response_held [get_cells {apb.read_data* apb.access_error*}]
-set response_capture [get_pins {apb.apb_prdata*/D apb.apb_pslverr*/D}]
+set response_capture [get_pins {apb.apb_prdata*/D apb.error_held*/D}]
 set_max_delay 941 -ignore_clock_latency -from $response_held -to $response_capture
 set_false_path -hold -from $response_held -to $response_capture
