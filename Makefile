@@ -31,7 +31,7 @@ SCRIPTS = flow/scripts
 VIEWS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(MACRO_LIBS) $(LVT_LIBS) $(SLVT_LIBS)
 COMMON = flow/settings.mk $(SCRIPTS)/load.tcl $(VIEWS) $(SDC_FILES)
 
-.PHONY: all libs libs_fast synth floorplan pdn global_place place cts shift_hold global_route route gds eco clock-report tx-skew-report skew-report-test eco-check-test flow-ci clean
+.PHONY: all libs libs_fast synth floorplan pdn global_place place cts shift_hold global_route route gds eco clock-report shift-port-report tx-skew-report skew-report-test eco-check-test flow-ci clean
 
 all: place
 
@@ -151,6 +151,11 @@ clock-report:
 	@for corner in $(CHECK_CORNERS); do \
 	  SDC_FILE=$(SDC_FUNC) REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/clock_report.tcl || exit 1; done
 
+# Worst shift hold between the clock ports, the skew that a top may leave between them in shift
+shift-port-report:
+	@for corner in $(CHECK_CORNERS); do \
+	  SDC_FILE=$(SDC_SHIFT) REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/shift_port_report.tcl || exit 1; done
+
 tx-skew-report:
 	@for corner in $(CHECK_CORNERS); do \
 	  SDC_FILE=$(SDC_FUNC) REPORT_ODB=$(REPORT_ODB) CORNER=$$corner $(OPENROAD) -threads $(THREADS) flow/checks/tx_skew_report.tcl || exit 1; done
@@ -229,7 +234,7 @@ scan-shift-test:
 
 # The project's own checks of the final database run one after another, beside the sign-off run
 # and the four-state test. The integration check reads the hand-off views, so views comes before it.
-SIGNOFF_CHECKS = clock-report tx-skew-report design-report scan-shift lane-report views spare-report integration-check
+SIGNOFF_CHECKS = clock-report shift-port-report tx-skew-report design-report scan-shift lane-report views spare-report integration-check
 SIGNOFF_STEPS = flow signoff-run $(SIGNOFF_CHECKS) four-state
 signoff: SHELL := /bin/bash
 signoff:

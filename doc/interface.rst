@@ -206,7 +206,9 @@ live, and loads that row into the active weights at the edge that follows the
 acceptance edge of the first sample accepted after the strobe. That sample
 and every later one use the new set for all eight subcarriers; earlier
 samples use the old set for all eight. If a further strobe comes before any
-sample has been accepted, it replaces the first strobe's beam and bank.
+sample has been accepted, it replaces the first strobe's beam and bank. A
+sample accepted at a further strobe's own edge is the first sample after the
+earlier strobe and takes its set.
 
 If the row is not in the shadow register at the copy edge, the active weights
 stay and the copy waits for the following strobe. With the stream running this
@@ -217,7 +219,8 @@ While ``CTRL.STREAM_EN`` is 0, the active weights follow the latest accepted
 beam in the live bank without waiting for a strobe, so that the first samples
 after the stream is enabled use them. The stream counts as disabled from the
 second cycle after ``STREAM_EN`` is cleared and once no accepted sample is in
-flight.
+flight. Once the stream counts as disabled, a copy armed by a strobe is
+dropped and the weights follow the beam as above.
 
 Refold and bank swap
 --------------------
@@ -250,8 +253,11 @@ When ``CTRL.CAL_EN`` is 1 and ``CAL_MASK`` is not 0, each guard period (a
 rising edge of ``dfe_tdd_guard``) runs one burst on subcarrier ``k``, the next
 subcarrier in ``CAL_MASK`` after the last one that was updated or found below
 the floor, in cyclic order from 0. After a core reset the first is the lowest
-set bit. An aborted burst is repeated on the same subcarrier at the next guard
-period.
+set bit. A rising edge before the previous burst's decision starts no burst
+and is not counted. ``CTRL.CAL_EN`` is sampled at the guard's rising edge, so
+clearing it lets a running burst finish. An abort leaves the last subcarrier
+unchanged, so the next burst takes ``CAL_NEXT``: the same subcarrier unless
+``CAL_MASK`` has dropped it.
 
 A burst runs as follows.
 
@@ -259,9 +265,10 @@ A burst runs as follows.
    ``s_axis_tready`` stays low.
 2. The pilot starts with the first frame after the last word of the last
    accepted sample has left the lanes, so no accepted sample is lost, and
-   no sooner than the first pilot word can be fetched and multiplied (about
-   ten cycles after the guard is sampled). Let
-   ``t0`` be the edge that launches the first word of pilot frame 0.
+   no sooner than the first pilot word can be fetched and multiplied. Let
+   ``t0`` be the edge that launches the first word of pilot frame 0. It
+   lies 8 to 11 edges after the edge that samples the guard high, and 8 to
+   16 in the three-column build, whose samples take longer to leave.
 3. In pilot frame ``n`` (0 to 2,047), launched at edges ``t0 + 4n`` to
    ``t0 + 4n + 3``, every lane word is zero except that of subcarrier ``k``,
    which carries ``sat16((p_n·c_k + 32) >>> 6)`` for each of I and Q. The
@@ -283,18 +290,30 @@ A burst runs as follows.
    The first update of a subcarrier after a core reset sets ``c_k = q``.
    Every later one sets ``c_k = sat16(c_k + ((q − c_k) >>> CAL_MU))`` for each
    of I and Q. ``IRQ_STATUS.CAL_UPDATE`` is set and a refold is requested.
-7. The burst ends when the update or the floor decision is made.
-   ``s_axis_tready`` returns at the next frame boundary.
+7. The burst ends when the update or the floor decision is made. The
+   update is made at most 209 + ``CAL_NORM`` cycles after the edge that
+   delivers the last correlator word (240 at ``CAL_NORM`` = 31), and the floor
+   decision at most 25 + ``CAL_NORM`` cycles after it. ``s_axis_tready``
+   returns at the next frame boundary.
 
 With a loopback of constant gain ``h``, the response after each update obeys
 ``e − 1 = (e_previous − 1)·(1 − 2^−MU)`` for any phase of ``h``, and the first
 update brings ``e`` to 1 at once.
 
 The burst is aborted, with no update, if the guard falls before the last
-correlator word has arrived, if the RX FIFO flags an error during the burst,
-or if an RX reset occurs during it. An abort increments ``CAL_ABORTS`` and sets
-``IRQ_STATUS.CAL_ABORT``. A core reset ends any burst and clears the counts.
-The stream resumes at the next frame boundary.
+correlator word has arrived, or if the RX FIFO flags an error or an RX reset
+occurs before the last correlator word has arrived. The guard counts as
+falling before the last correlator word if the edge that samples it low is at
+or before the edge that delivers that word. A burst that starts while the RX
+FIFO is in reset is aborted and counted. An abort increments ``CAL_ABORTS`` and
+sets ``IRQ_STATUS.CAL_ABORT``. A core reset ends any burst and clears the
+counts.
+
+After an abort, pilot words can still be launched up to the second edge after
+the edge that samples the guard low (or flags the RX error or reset), and the
+lanes then carry zero words until data resumes. The stream resumes at the next
+frame boundary: ``s_axis_tready`` is high in the slot that starts at the first
+frame boundary after the edge that samples the guard low.
 
 Corrections are 1.0 (16384 + j0) after a core reset, so folded weights equal
 raw weights until calibration has run.
@@ -308,8 +327,9 @@ the core side waits until two entries are visible and then takes one word
 every cycle without testing for empty, so the delay from the pins to the
 correlator stays fixed until the next reset. That delay is ``F`` core cycles,
 where ``F`` is 4 or 5 depending on the phase of ``rx_clk``, and can change at
-each reset. ``L`` is set to the loopback delay from the TX lanes to the RX pins
-plus 5, and is at least 1. The lag search of step 5 then finds the true lag at
+each reset. ``L`` is set to the loopback delay plus 5, and is at least 1. The loopback
+delay is the delay from the ``core_clk`` edge that launches a word to its
+arrival at the ``rx_data`` pins, in core cycles rounded up. The lag search of step 5 then finds the true lag at
 offset −1 or 0, and still at +1 should the loopback be one cycle longer than
 programmed. The core side flags an
 underflow when it sees no entry and an overflow when it sees six or more, and
@@ -457,12 +477,17 @@ write to a read-only register is ignored without an error.
 
 ``STATUS.CAL_NEXT`` is the subcarrier of the next burst: the next set bit of
 ``CAL_MASK`` after the last subcarrier, in cyclic order. The last subcarrier is
-7 after a core reset, so the first burst takes the lowest set bit, and
-``CAL_NEXT`` reads 7 while ``CAL_MASK`` is 0. ``STATUS.RX_RUNNING`` is 1 once
-the RX FIFO has started after both the RX and core resets.
+7 after a core reset, so the first burst takes the lowest set bit. While
+``CAL_MASK`` is 0, ``CAL_NEXT`` reads the last subcarrier (7 after a core
+reset). ``STATUS.CALIBRATED`` bit ``k`` is 1 once subcarrier ``k`` has been
+updated since the core reset. ``STATUS.RX_RUNNING`` is 1 once the RX FIFO has
+started after both the RX and core resets.
+
+A write to ``CAL_LAG``, ``CAL_NORM``, ``CAL_MU`` or ``CAL_FLOOR`` while
+``STATUS.CAL_BUSY`` is 1 may or may not be used by that burst.
 
 A ``COMMAND`` write with any other value in bits 2:0 completes with
-``apb_pslverr`` high and does nothing.
+``apb_pslverr`` high and does nothing. A read of ``COMMAND`` returns 0.
 
 - ROW_COMMIT writes the 16 staging weights to codebook row ``ROW``. The access
   completes once the row is written, within 24 core cycles.
@@ -482,7 +507,9 @@ in the same cycle as the clearing write wins. ``apb_irq`` is high while
 A stream underflow is counted for a frame whose ``s_axis_tready`` was high in
 slot 0 while ``s_axis_tvalid`` was low, the guard was low, and a sample has
 been accepted since the last strobe. Gaps of TDD uplink periods, of bursts and
-of a disabled stream are therefore not counted.
+of a disabled stream are therefore not counted. A sample accepted at a strobe's
+own edge counts as accepted after that strobe. A frame whose slot 0 ends at the
+edge that samples a strobe is not counted.
 
 A write to ``CORR[k]`` takes effect at the next refold. A burst on
 subcarrier ``k`` uses the value of ``c_k`` taken when it starts, for the pilot
@@ -562,7 +589,8 @@ it is released, two to four of its own clock edges after the input changes.
        counts, bank validity, beams, both ends of the APB handshakes and of
        the RX FIFO
      - an APB access under way, or started while the core is in reset,
-       completes with ``apb_pslverr`` high; the RX FIFO restarts
+       completes with ``apb_pslverr`` high once the APB side has left the
+       reset; the RX FIFO restarts
    * - ``rx_rst_n``
      - 20 ns
      - the RX capture and both ends of the RX FIFO
@@ -593,7 +621,13 @@ power-up, when every register starts unknown. At power-up, assert all three
 resets together, hold each for at least its minimum, and release them in any
 order.
 
-- While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low.
+- An access whose completion is registered before the APB side has applied
+  the core reset (at its first two ``apb_clk`` edges) returns the core's
+  answer from before the reset. Every later completion carries
+  ``apb_pslverr``. A completion is registered at the ``apb_clk`` edge at which
+  the requester samples ``apb_pready`` high.
+- While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low,
+  from the cycle that ends with the edge that applies the reset.
   After it, ``apb_pready`` is held low until the core's acknowledge reads 0, so
   no command is replayed or lost.
 - The core acts on a request only after it has seen the request low since its

@@ -266,7 +266,7 @@ Budgets
      - 4,096 cycles
      - 256 rows of 16 weights, one complex product a cycle
    * - calibration burst
-     - ``L`` + 8,193 cycles plus the update
+     - ``L`` + 8,193 cycles plus at most 209 + ``CAL_NORM`` for the update
      - 2,048 pilot frames of four cycles and the +1 lag
    * - pins
      - west 76, east 104, north 122
