@@ -78,6 +78,8 @@ module bwf_tb;
   localparam real APB_RESET_NS = 40.0;
   localparam real RX_RESET_NS = 20.0;
 
+  localparam logic [31:0] ID_VALUE = 32'h4257_0104;
+
   localparam logic [15:0] A_ID = 16'h000;
   localparam logic [15:0] A_CTRL = 16'h004;
   localparam logic [15:0] A_STATUS = 16'h008;
@@ -150,6 +152,19 @@ module bwf_tb;
     if (!keep_going || errors >= 20) begin
       $error("%s", message);
       $finish;
+    end
+  endtask
+
+  // Sweeps count their failing cases through miss and fail once at their end
+  bit tally = 1'b0;
+  int tally_misses = 0;
+
+  task automatic miss(input string message);
+    if (!tally) begin
+      fail(message);
+    end else begin
+      $display("bench: miss: %s (cycle %0d, time %0t)", message, cycle, $time);
+      tally_misses++;
     end
   endtask
 
@@ -636,6 +651,8 @@ module bwf_tb;
   longint      cal_t0_max = 0;
   longint      cal_done_edge = 0;
   longint      cal_abort_edge = 0;
+  longint      cal_resume_min = 0;
+  longint      cal_resume_max = -1;
   logic [31:0] cal_c = 32'd0;
   logic [31:0] cal_pilot [2048];
   bit          cal_pilot_complete = 1'b0;
@@ -1059,6 +1076,9 @@ module bwf_tb;
     end
     cal_c = corr[cal_k];
     burst_expectation();
+
+    // Keep the pilot window of an earlier burst away from a burst aborted before its pilot
+    cal_t0 = longint'(1) <<< 40;
     cal_state = 1;
   endtask
 
@@ -1082,9 +1102,13 @@ module bwf_tb;
              cal_update ? "updated" : "below the floor", hex32(corr[cal_k]));
   endtask
 
-  task automatic burst_abort(input string reason);
+  // The stream resumes in the first slot 0 that starts after the abort. latest is the last edge at which the block
+  // may take the abort, or -1 where it has no bound.
+  task automatic burst_abort(input string reason, input longint latest);
     cal_state = 4;
     cal_abort_edge = cycle;
+    cal_resume_min = next_edge_at(cycle, (grid + 1) % 4) + 1;
+    cal_resume_max = (latest < 0) ? -1 : next_edge_at(latest, (grid + 1) % 4) + 1;
     if (abort_count < 65535) abort_count++;
     bursts_aborted++;
     irq_event(IRQ_CAL_ABORT);
@@ -1393,6 +1417,12 @@ module bwf_tb;
             fail($sformatf("TREADY returned at edge %0d before the last correlator word (%0d)", cycle, last_word_edge()));
           burst_complete(cycle - 8, cycle);
         end
+        if (cal_state == 4 && tready && cycle > cal_hold_edge && cycle < cal_resume_min)
+          miss($sformatf("TREADY high at edge %0d, before the first frame boundary after the burst aborted at edge %0d", cycle,
+                         cal_abort_edge));
+        if (cal_state == 4 && !tready && cal_resume_max >= 0 && cycle >= cal_resume_max && stream_model && !stream_pending)
+          miss($sformatf("TREADY low at edge %0d, in slot 0 of the first frame after the burst aborted at edge %0d", cycle,
+                         cal_abort_edge));
         if (cal_state == 4 && tready) cal_state = 0;
         if (!tready && stream_model && !stream_pending && cal_state == 0)
           fail($sformatf("TREADY low at edge %0d with the stream enabled", cycle));
@@ -1492,10 +1522,10 @@ module bwf_tb;
       if (!guard && guard_previous && (cal_state == 1 || cal_state == 2 || (cal_state == 3 && cycle <= last_word_edge() + 1))) begin
         if (cal_state == 3 && cycle >= last_word_edge() - 1)
           fail($sformatf("bench lets the guard fall at edge %0d, within a cycle of the last correlator word", cycle));
-        burst_abort("guard fell");
+        burst_abort("guard fell", cycle);
       end
       if ((!rx_rst_n || rx_fault) && (cal_state == 1 || cal_state == 2 || (cal_state == 3 && cycle < last_word_edge() - 1)))
-        burst_abort(rx_fault ? "RX FIFO error" : "RX reset");
+        burst_abort(rx_fault ? "RX FIFO error" : "RX reset", rx_fault ? -1 : cycle + 4);
       if (cal_state == 3 && !stream_model && cycle > last_word_edge() + MAX_UPDATE_CYCLES)
         burst_complete(last_word_edge() - 1, cycle);
       if (cal_state == 3 && stream_model && cycle > last_word_edge() + MAX_UPDATE_CYCLES + 8)
@@ -1516,20 +1546,47 @@ module bwf_tb;
   always @(posedge core_clk) core_edge();
 
   // APB requester
-  bit     apb_abandon = 1'b0;
-  longint apb_start_edge = 0;
-  longint apb_end_edge = 0;
-  int     apb_reset_edges = 0;
-  longint apb_accesses = 0;
+  bit      apb_abandon = 1'b0;
+  longint  apb_start_edge = 0;
+  longint  apb_end_edge = 0;
+  realtime apb_select_time = 0.0;
+  realtime apb_done_time = 0.0;
+  int      apb_reset_edges = 0;
+  longint  apb_accesses = 0;
+
+  // Count apb_clk edges since core_rst_n last fell and rose, the power-up level counting as a fall
+  int apb_edges_after_fall = 0;
+  int apb_edges_after_rise = -1;
+
+  always @(negedge core_rst_n) begin
+    apb_edges_after_fall = 0;
+    apb_edges_after_rise = -1;
+  end
+
+  always @(posedge core_rst_n) apb_edges_after_rise = 0;
 
   always @(posedge apb_clk) begin
     if (!apb_rst_n) apb_reset_edges++;
     else apb_reset_edges = 0;
     if (apb_reset_edges >= 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       fail("PREADY or PSLVERR not low while the APB side is in reset");
+
+    // The APB side applies the core reset at the third apb_clk edge after the fall and leaves it at the second edge
+    // after the rise or later, so PREADY and PSLVERR sampled from the fourth edge after the fall to the second after
+    // the rise come from logic in reset.
+    if (apb_edges_after_fall >= 0) apb_edges_after_fall++;
+    if (apb_edges_after_rise >= 0) apb_edges_after_rise++;
+    if (apb_edges_after_fall >= 4 && apb_edges_after_rise <= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      miss($sformatf("PREADY %b PSLVERR %b at apb_clk edge %0d after core_rst_n fell (%0d after it rose), APB side in reset",
+                     apb_pready, apb_pslverr, apb_edges_after_fall, apb_edges_after_rise));
     if (core_phase == 0 && apb_rst_n && apb_reset_edges == 0 && $isunknown(apb_irq))
       fail("apb_irq unknown after reset");
   end
+
+  always @(negedge apb_clk)
+    if (apb_edges_after_fall >= 3 && apb_edges_after_rise <= 1 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      miss($sformatf("PREADY %b PSLVERR %b after apb_clk edge %0d after core_rst_n fell, APB side in reset",
+                     apb_pready, apb_pslverr, apb_edges_after_fall));
 
   bit          request_pending = 1'b0;
   bit          request_write = 1'b0;
@@ -1566,6 +1623,7 @@ module bwf_tb;
     apb_paddr = request_address;
     apb_pwdata = request_write ? request_value : 32'h5A5A_A5A5;
     apb_start_edge = cycle;
+    apb_select_time = $realtime;
     @(posedge apb_clk);
     #1;
     if (!apb_abandon) begin
@@ -1576,6 +1634,7 @@ module bwf_tb;
           response_data = apb_prdata;
           response_error = apb_pslverr;
           response_done = 1'b1;
+          apb_done_time = $realtime;
           if ($isunknown({apb_prdata, apb_pslverr})) fail($sformatf("unknown PRDATA or PSLVERR from address %04x", request_address));
         end
       end
@@ -1743,7 +1802,7 @@ module bwf_tb;
     core_rst_n = 1'b1;
     while (core_phase != 0) @(edge_done);
     repeat (4) @(posedge apb_clk);
-    reg_check(A_ID, 32'h4257_0104, 32'hFFFF_FFFF, "ID");
+    reg_check(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
   endtask
 
   function automatic logic [383:0] random_row();
@@ -2307,6 +2366,79 @@ module bwf_tb;
     strobe_gap_max = 80;
     wait_settled(12000, "guard");
     check_irq_status("guard");
+
+    guard_aborts();
+    rx_reset_aborts();
+  endtask
+
+  function automatic int slot_of(input longint at_edge);
+    return int'(((at_edge - grid - 1) % 4 + 4) % 4);
+  endfunction
+
+  // First edge after a given one that ends a slot 0 with TREADY high
+  function automatic longint tready_back(input longint after);
+    for (longint e = after + 1; e <= cycle; e++)
+      if (is_accept_edge(e) && hist_tready[e % HIST]) return e;
+    return -1;
+  endfunction
+
+  // Guard high for one to four edges, rising in each slot, long before the pilot
+  task automatic guard_aborts();
+    longint g, back;
+    int failed, misses_before, aborted_before;
+    reg_write(A_CAL_MASK, 32'd1);
+    failed = 0;
+    tally = 1'b1;
+    for (int length = 1; length <= 4; length++)
+      for (int j = 0; j < 4; j++) begin
+        misses_before = tally_misses;
+        aborted_before = bursts_aborted;
+        g = next_accept_edge(cycle + 40) + j;
+        guard_rise_at = g;
+        guard_fall_at = g + length;
+        wait_until(g + length + 12);
+        back = tready_back(g + length);
+        $display("bench: guard high at edges %0d to %0d (slot %0d starts at %0d): TREADY back at edge %0d, expected %0d", g,
+                 g + length - 1, slot_of(g), g, back, cal_resume_min);
+        if (bursts_aborted != aborted_before + 1) miss($sformatf("guard high for %0d edges from edge %0d aborted no burst", length, g));
+        if (cal_state != 0) miss($sformatf("stream not back by edge %0d after the guard fell at edge %0d", cycle, g + length));
+        if (tally_misses > misses_before) failed++;
+      end
+    tally = 1'b0;
+    $display("bench: 16 guard pulses aborted their bursts, %0d left the stream out of the first frame after the abort", failed);
+    if (failed > 0) fail($sformatf("%0d of 16 aborted bursts kept TREADY low in the first frame after the guard fell", failed));
+    reg_check(A_CAL_ABORTS, 32'(abort_count), 32'hFFFF_FFFF, "CAL_ABORTS after the guard pulses");
+  endtask
+
+  // RX reset early in a burst, falling in each slot at four phases of core_clk
+  // The core takes an RX reset within five edges, so the stream may come back in either of two frames.
+  task automatic rx_reset_aborts();
+    longint g, back;
+    int failed, misses_before, aborted_before;
+    failed = 0;
+    tally = 1'b1;
+    for (int j = 0; j < 4; j++)
+      for (int phase = 0; phase < 4; phase++) begin
+        misses_before = tally_misses;
+        aborted_before = bursts_aborted;
+        g = next_accept_edge(cycle + 40) + j;
+        guard_rise_at = g;
+        guard_fall_at = g + 60;
+        wait_until(g + 1);
+        #(0.05 + real'(phase * period_ps) * 0.00025);
+        rx_reset_pulse(RX_RESET_NS);
+        wait_until(g + 80);
+        back = tready_back(g + 1);
+        $display("bench: RX reset first sampled at edge %0d (slot %0d starts there): TREADY back at edge %0d, allowed %0d to %0d",
+                 cal_abort_edge, slot_of(cal_abort_edge), back, cal_resume_min, cal_resume_max);
+        if (bursts_aborted != aborted_before + 1) miss($sformatf("RX reset after the guard at edge %0d aborted no burst", g));
+        if (cal_state != 0) miss($sformatf("stream not back by edge %0d after the RX reset", cycle));
+        if (tally_misses > misses_before) failed++;
+      end
+    tally = 1'b0;
+    $display("bench: 16 RX resets aborted their bursts, %0d left the stream out after the frame allowed", failed);
+    if (failed > 0) fail($sformatf("%0d of 16 bursts aborted by an RX reset kept TREADY low too long", failed));
+    reg_check(A_CAL_ABORTS, 32'(abort_count), 32'hFFFF_FFFF, "CAL_ABORTS after the RX resets");
   endtask
 
   // RX clock phase sweep
@@ -2514,9 +2646,9 @@ module bwf_tb;
     logic [23:0] weight_seen [6];
     bit error, done, first_error, is_new, is_old, is_zero, done_command, error_command;
     logic [383:0] row_new;
-    real access_start, reset_time, end_time;
-    longint span;
-    int trials, performed_with_error, completed;
+    real access_start, reset_time, done_time;
+    longint span, edge_number;
+    int trials, performed_with_error, completed, late, misses_before;
     power_on();
     write_row(9, random_row());
     trials = 0;
@@ -2527,10 +2659,13 @@ module bwf_tb;
     span = apb_end_edge - apb_start_edge + 24;
     $display("bench: an access takes %0d core cycles; resets swept over %0d", apb_end_edge - apb_start_edge, span);
 
+    tally = 1'b1;
+    late = 0;
     for (int command = 0; command < 3; command++)
       for (int which = 0; which < 2; which++)
         for (longint offset = 0; offset < span; offset += (command == 1 ? 2 : 1)) begin
           trials++;
+          misses_before = tally_misses;
           // Prepare the command
           if (command == 0) begin
             value_old = 32'h11 + 32'(offset & 8'h3F);
@@ -2554,7 +2689,7 @@ module bwf_tb;
               if (command == 0) apb_access(1'b1, A_CAL_MASK, value_new, data, error, done, 1'b1);
               else if (command == 1) apb_access(1'b1, A_COMMAND, CMD_ROW_COMMIT, data, error, done, 1'b1);
               else apb_access(1'b1, A_COMMAND, CMD_REFOLD, data, error, done, 1'b1);
-              end_time = $realtime;
+              done_time = apb_done_time;
             end
             reset_during(which, 1.0 + real'(offset) * real'(period_ps) * 0.001 + 0.137);
           join
@@ -2569,8 +2704,10 @@ module bwf_tb;
             apb_access(1'b0, command == 0 ? A_CAL_MASK : A_STATUS, 32'd0, data, error, done, 1'b1);
             if (error) fail($sformatf("first access after an APB reset failed (offset %0d)", offset));
           end else begin
-            if (done && !error && reset_time < end_time - 45.0)
-              fail($sformatf("access completed without PSLVERR although the core reset came %0.1f ns before its end", end_time - reset_time));
+            edge_number = registered_edge(reset_time, done_time);
+            if (done && !error && edge_number >= 3)
+              miss($sformatf("access to %04x completed without PSLVERR at apb_clk edge %0d after core_rst_n fell (offset %0d)",
+                             command == 0 ? A_CAL_MASK : A_COMMAND, edge_number, offset));
             apb_access(1'b0, A_CTRL, 32'd0, data, first_error, done, 1'b1);
             if (!first_error && data != 32'd0) fail("CTRL not reset in the first access after a core reset");
             apb_read_retry(A_CTRL, data, first_error);
@@ -2633,24 +2770,36 @@ module bwf_tb;
               apb_read_retry(A_CTRL, data, first_error);
             end
           end
+          if (tally_misses > misses_before) late++;
         end
+    tally = 1'b0;
     $display("bench: %0d interrupted accesses checked, %0d row commits performed although they completed with PSLVERR", trials,
              performed_with_error);
+    $display("bench: %0d of %0d interrupted accesses broke the core reset rules", late, trials);
+    if (late > 0) fail($sformatf("%0d of %0d accesses interrupted by a reset broke the core reset rules", late, trials));
 
     // Core reset near the acknowledge of a row commit
     // A commit that completes without PSLVERR must have written its row.
     completed = 0;
+    late = 0;
+    tally = 1'b1;
     for (int trial = 0; trial < 16; trial++) begin
+      misses_before = tally_misses;
       reg_write(A_ROW, 32'd9);
       for (int j = 0; j < 2; j++) reg_write(A_STAGE + 16'(4 * probe_weight[j]), {8'd0, 24'($urandom) | 24'h1});
       for (int n = 0; n < 16; n++) row_new[24 * n +: 24] = stage[n];
       @(posedge apb_clk);
+      access_start = $realtime;
       fork
         apb_access(1'b1, A_COMMAND, CMD_ROW_COMMIT, data, error, done, 1'b1);
         reset_during(1, 24.0 + 0.7 * real'(trial));
       join
       done_command = done;
       error_command = error;
+      edge_number = registered_edge(access_start + 24.0 + 0.7 * real'(trial), apb_done_time);
+      if (done && !error && edge_number >= 3)
+        miss($sformatf("row commit completed without PSLVERR at apb_clk edge %0d after core_rst_n fell (reset %0.1f ns into the access)",
+                       edge_number, 24.0 + 0.7 * real'(trial)));
       model_core_reset_pending();
       apb_read_retry(A_CTRL, data, first_error);
       reg_write(A_ROW, 32'd9);
@@ -2671,8 +2820,135 @@ module bwf_tb;
       end
       if (is_new) codebook[9] = row_new;
       for (int n = 0; n < 16; n++) stage[n] = codebook[9][24 * n +: 24];
+      if (tally_misses > misses_before) late++;
     end
-    $display("bench: 16 row commits with a core reset near their acknowledge, %0d completed without PSLVERR", completed);
+    tally = 1'b0;
+    $display("bench: 16 row commits with a core reset near their acknowledge, %0d completed without PSLVERR, %0d broke the core reset rules",
+             completed, late);
+    if (late > 0) fail($sformatf("%0d of 16 row commits with a core reset near their acknowledge broke the core reset rules", late));
+
+    apb_reset_reads();
+    apb_long_core_reset();
+  endtask
+
+  // Reads of ID and of a written register with a 40 ns core reset falling from 38 ns before PSEL to after the access.
+  // Only a read registered at the first or second apb_clk edge after the fall may complete without PSLVERR, and it
+  // returns the value from before the reset.
+  task automatic apb_reset_reads();
+    logic [15:0] address;
+    logic [31:0] expected, data, scratch;
+    bit error, done, first_error, started_in_reset;
+    real offset, fall_time, rise_time, select_time;
+    longint after_fall, after_rise;
+    int failed, total, good, misses_before;
+    failed = 0;
+    total = 0;
+    good = 0;
+    tally = 1'b1;
+    for (int target = 0; target < 2; target++)
+      for (int step = 0; step < 89; step++) begin
+        address = (target == 0) ? A_ID : A_CAL_LAG;
+        expected = (target == 0) ? ID_VALUE : 32'h1A5B;
+        reg_write(A_CAL_LAG, 32'h1A5B);
+        misses_before = tally_misses;
+        offset = -38.0 + 1.25 * real'(step) + 0.137;
+
+        // Start PSEL 51 ns after an APB edge and let the reset fall at the offset from it
+        @(posedge apb_clk);
+        fork
+          begin
+            repeat (5) @(posedge apb_clk);
+            apb_access(1'b0, address, 32'd0, data, error, done, 1'b1);
+          end
+          begin
+            #(51.0 + offset);
+            core_rst_n = 1'b0;
+            fall_time = $realtime;
+            #(CORE_RESET_NS);
+            core_rst_n = 1'b1;
+            rise_time = $realtime;
+          end
+        join
+        total++;
+
+        // Check the outcome against the edges of the reset
+        select_time = apb_select_time;
+        after_fall = registered_edge(fall_time, apb_done_time);
+        after_rise = registered_edge(rise_time, apb_done_time);
+        started_in_reset = select_time > fall_time;
+        if (!error) good++;
+        if (!error && started_in_reset)
+          miss($sformatf("read of %04x started %0.2f ns after core_rst_n fell completed without PSLVERR", address,
+                         select_time - fall_time));
+        else if (!error && after_fall >= 3)
+          miss($sformatf("read of %04x registered at apb_clk edge %0d after core_rst_n fell without PSLVERR", address, after_fall));
+        if (!error && data !== expected)
+          miss($sformatf("read of %04x with core_rst_n falling %0.2f ns after PSEL returned %s without PSLVERR, expected %s",
+                         address, fall_time - select_time, hex32(data), hex32(expected)));
+        if (after_fall >= 4 && after_rise < 3)
+          miss($sformatf("read of %04x registered at apb_clk edge %0d after core_rst_n rose, before the APB side left reset",
+                         address, after_rise));
+
+        // Recover from the reset
+        model_core_reset_pending();
+        repeat (6) @(posedge apb_clk);
+        apb_read_retry(A_CTRL, scratch, first_error);
+        if (tally_misses > misses_before) begin
+          failed++;
+          $display("bench: read of %04x with core_rst_n falling %0.2f ns after PSEL fails (edge %0d after the fall, PSLVERR %b, PRDATA %s)",
+                   address, fall_time - select_time, after_fall, error, hex32(data));
+        end
+      end
+    tally = 1'b0;
+    $display("bench: %0d reads across a 40 ns core reset, %0d without PSLVERR, %0d broke the core reset rules", total, good, failed);
+    if (failed > 0) fail($sformatf("%0d of %0d reads across a core reset broke the core reset rules", failed, total));
+  endtask
+
+  // Reads of ID started 10 to 190 ns into a 200 ns core reset complete with PSLVERR once the APB side has left reset
+  task automatic apb_long_core_reset();
+    logic [31:0] data;
+    bit error, done, first_error;
+    real fall_time, rise_time, select_time;
+    longint after_rise;
+    int failed, misses_before;
+    failed = 0;
+    tally = 1'b1;
+    for (int start = 1; start < 20; start++) begin
+      misses_before = tally_misses;
+      @(posedge apb_clk);
+      fork
+        begin
+          #1.137;
+          core_rst_n = 1'b0;
+          fall_time = $realtime;
+          #200.0;
+          core_rst_n = 1'b1;
+          rise_time = $realtime;
+        end
+        begin
+          repeat (start) @(posedge apb_clk);
+          apb_access(1'b0, A_ID, 32'd0, data, error, done, 1'b1);
+        end
+      join
+      select_time = apb_select_time;
+      after_rise = registered_edge(rise_time, apb_done_time);
+      if (!error) miss($sformatf("read of ID started %0.2f ns into a 200 ns core reset completed without PSLVERR",
+                                 select_time - fall_time));
+      if (after_rise < 3)
+        miss($sformatf("read of ID started %0.2f ns into a 200 ns core reset registered at apb_clk edge %0d after core_rst_n rose",
+                       select_time - fall_time, after_rise));
+      model_core_reset_pending();
+      repeat (6) @(posedge apb_clk);
+      apb_read_retry(A_CTRL, data, first_error);
+      if (tally_misses > misses_before) begin
+        failed++;
+        $display("bench: read of ID started %0.2f ns into a 200 ns core reset fails (PSLVERR %b, edge %0d after the rise)",
+                 select_time - fall_time, error, after_rise);
+      end
+    end
+    tally = 1'b0;
+    $display("bench: 19 reads started during a 200 ns core reset, %0d broke the core reset rules", failed);
+    if (failed > 0) fail($sformatf("%0d of 19 reads started during a 200 ns core reset broke the core reset rules", failed));
   endtask
 
   task automatic model_core_reset_pending();
@@ -3071,6 +3347,17 @@ module bwf_tb;
 
   function automatic longint apb_edge_ps(input longint n);
     return apb_offset_ps + n * 10000;
+  endfunction
+
+  function automatic longint apb_edges_by(input longint t_ps);
+    if (t_ps < apb_offset_ps) return 0;
+    return (t_ps - apb_offset_ps) / 10000 + 1;
+  endfunction
+
+  // An access is registered at edge N of a reset when the requester samples PREADY high at the Nth apb_clk edge
+  // after that reset input changed
+  function automatic longint registered_edge(input realtime change, input realtime done);
+    return apb_edges_by(longint'(done * 1000.0)) - apb_edges_by(longint'(change * 1000.0));
   endfunction
 
   function automatic longint core_edges_by(input longint t_ps);
@@ -3516,7 +3803,7 @@ module bwf_tb;
       "calibration": begin watchdog_us = 400; end
       "guard": begin watchdog_us = 250; end
       "rx": begin watchdog_us = 700; end
-      "apb_reset": begin watchdog_us = 600; end
+      "apb_reset": begin watchdog_us = 800; end
       "core_reset": begin watchdog_us = 300; end
       "registers": begin watchdog_us = 120; end
       "saturation": begin watchdog_us = 200; end
