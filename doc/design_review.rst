@@ -96,8 +96,8 @@ First review
        holds PREADY low until the acknowledge reads 0; the core acts only on a
        request that it has seen low since its reset.
      - ``apb_reset`` (APB reset and core reset alone, swept across a row
-       commit, a register write and a refold command, then an access in the
-       first cycle after the reset)
+       commit, a register write, a refold command and reads of known values,
+       then an access in the first cycle after the reset)
    * - R11
      - A late-resolving synchronizer at the empty boundary stalls one FIFO read
        and shifts every later sample.
@@ -164,7 +164,9 @@ Second review
      - The access completes with PSLVERR, the request is never resent, and the
        specification says that the outcome is unknown and that the staging
        buffer must be reloaded.
-     - ``apb_reset``
+     - ``apb_reset`` (a completion without PSLVERR only at the first two
+       ``apb_clk`` edges after the fall, with the register's value for a
+       read; PSLVERR for every access started during the reset)
    * - S5
      - A reset can move the RX FIFO delay by one cycle, so the correlator pairs
        one word in four with the wrong chirp sample and the loop raises the
