@@ -183,10 +183,10 @@ each rail only there.
 The requirement allows a static drop of 3% per rail in all. The block's
 drop was analysed with a feed point on its M9 straps for each bump of a
 rail, VDD and VSS each on a pitch of about 50 um, and with each memory
-counted at 3 mW. On signoff-08's database (release 1.2) the worst rail,
-VSS, drops 2.52% (17.7 mV) and VDD 1.87% (13.1 mV), so the top's grid and
-bumps may add at most 0.48% on VSS before the sum reaches 3% (release 1.1:
-2.58% and 0.42%). A coarser bump pitch than 50 um raises the block's own share.
+counted at 3 mW. On signoff-11's database the worst rail, VSS, drops 2.25%
+(15.8 mV) and VDD 1.95% (13.7 mV), so the top's grid and bumps may add at
+most 0.75% on VSS before the sum reaches 3%. A coarser bump pitch than 50 um
+raises the block's own share.
 
 Timing at the top
 -----------------
@@ -226,15 +226,20 @@ Those constraints launch the test clock at ``core_clk``, ``rx_clk`` and
 block to the ``core_clk`` insertion for this reason, while paths from
 ``rx_clk`` into ``core_clk`` carry hold delay for the shorter ``rx_clk`` tree.
 In shift, drive the three ports from one point of the test clock with less
-skew between them than the block's worst shift hold slack at FF
-(+10.1 ps in signoff-08), or time scan shift flat at the top with the
-real arrivals.
+skew between them than the worst shift hold slack of the paths that cross
+from one port's tree to another's, or time scan shift flat at the top with
+the real arrivals. A port that arrives late eats into the hold slack of the
+paths into its registers. ``make shift-port-report`` gives these slacks for
+each pair of ports. In signoff-11 the worst at FF is +9.0 ps, from
+``apb_clk`` to ``core_clk``, and +10.0 ps from ``rx_clk`` to ``core_clk``.
+From ``core_clk`` to ``apb_clk`` it is +52.9 ps, and no shift path joins
+``rx_clk`` and ``apb_clk`` or leads into ``rx_clk``.
 
 
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-08's, from its
+by the top's timing. The clock insertion below is signoff-11's, from its
 clock report (which lists ``apb_clk`` without judging it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
@@ -254,14 +259,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 276 to 330
-     - 187 to 221
+     - 278 to 339
+     - 185 to 238
    * - ``rx_clk``
-     - 85 to 89
-     - 54 to 58
+     - 84 to 88
+     - 53 to 57
    * - ``apb_clk``
-     - 294 to 303
-     - 166 to 174
+     - 296 to 305
+     - 167 to 175
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,14 +408,13 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-08's views (release 1.2), as on those of signoff-05 to
-signoff-07, the abstract matches the GDS and the pin order, the model's lane
-arrivals lie within 1 ps of the block's, and at FF every TX lane meets the
-DAC's window with at least 19.0 ps. At SS the forwarded clocks are high for
-about 507 ps, so the DAC samples 37 ps late in the word, and every TX lane
-misses the DAC's hold side, worst by 14.8 ps from the block's earliest
-arrivals and by 9.0 ps on the model (signoff-07: 15.4 and 9.6 ps). This is
-open.
+On signoff-11's views, as on those of every run since signoff-05, the
+abstract matches the GDS and the pin order, the model's lane arrivals lie
+within 1 ps of the block's, and at FF every TX lane meets the DAC's window
+with at least 19.1 ps. At SS the forwarded clocks are high for about 508 ps,
+so the DAC samples 37 ps late in the word, and every TX lane misses the DAC's
+hold side, worst by 15.7 ps from the block's earliest arrivals and by 9.9 ps
+on the model. This is open.
 
 A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
 inputs, INVx6, INVx3) shortened the high time at SS to 494.5 ps on a routed
@@ -420,22 +424,22 @@ buffers, and the block's own TX window then failed at SS by 7.4 ps. Of
 runs/forward-chain-search.txt), so the chain is three buffers, as in
 signoff-04. A top that needs the DAC's hold side at SS has these choices:
 a DAC whose hold requirement at the falling edge is at most 414 ps at SS
-(the view's 430.5 ps less the worst miss of 16.4 ps), a duty-cycle corrector on the forwarded clocks outside the block,
-or a DAC window defined with the clock's measured high time of 509 ps at
-SS and 481 ps at FF.
+(the view's 430.5 ps less signoff-11's worst miss of 15.7 ps), a duty-cycle
+corrector on the forwarded clocks outside the block, or a DAC window defined
+with the clock's measured high time in signoff-11, 508 ps at SS and 480 ps at
+FF.
 
 What the model does not cover
 -----------------------------
 
 * The arcs carry the latest arrival at the corner without the block's on-chip
-  derates of 5% on cells and wires. At SS ``tx0_data[0]`` arrives at 389 ps
-  on the model, while the block's own timing with derates puts it between 357
-  and 410 ps. Apply the top's derates to the block's arcs too.
-* For the same reason, the model gives the lanes 16 ps of setup and 20 ps of
-  hold slack against their forwarded clock in the ±40 ps window at SS, where
-  the block's own timing with derates leaves 1.6 ps and 3.9 ps. Do not close
-  the lanes against their clock from the model, because that relation is
-  closed inside the block at its pins.
+  derates of 5% on cells and wires. Apply the top's derates to the block's
+  arcs too.
+* For the same reason, the model shows the lanes more slack against their
+  forwarded clock in the ±40 ps window than the block's own timing with
+  derates, which leaves 1.8 ps at SS in signoff-11. Do not close the lanes
+  against their clock from the model, because that relation is closed inside
+  the block at its pins.
 * A clock port's driving cell is not counted in the arcs. With the block's
   ``BUFx4`` driver it would add about 9 ps to every ``core_clk`` arc, 11 ps
   to ``rx_clk`` and 29 ps to ``apb_clk``, which the top's own driver already
@@ -453,8 +457,8 @@ What the model does not cover
 * The SRAM macros have only a typical timing view, which serves at both
   corners. These figures rest on it and are estimates: the slack of every
   path into or out of a memory at SS and FF, the hold buffers on memory
-  inputs (432 of 1,651 at FF in signoff-08), the memories' share of the
-  block's 134.7 mW (119.8 mW in signoff-08), and the IR drop, which counts
+  inputs (339 of 1,523 at FF in signoff-11), the memories' share of the
+  block's 134.7 mW (119.8 mW in signoff-11), and the IR drop, which counts
   each memory at 3 mW.
 * The constraint files refer to registers inside the block. They serve for
   timing the netlist with the parasitics, not at the top with the model.

@@ -296,3 +296,16 @@ stage builds the forwarded-clock chains.
      - not run
      - -
      - spares-01.rst
+   * - signoff-11
+     - make signoff of a clean clone of 6b556f2 (APB reset and abort repairs,
+       c35e18e's tree stage), 8 threads, run once to its end
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), views and own checks (all
+       but the integration check and the spare report's leaf distance pass)
+     - +1.8 (sign-off, TX lanes); worst core_clk +32.5 (calibration solver)
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +9.0, func +9.4);
+       1,523 hold buffers, 339 on memory inputs
+     - 0
+     - 0
+     - 55,705 cells and 648 spares
+     - signoff-11.rst

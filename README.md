@@ -10,7 +10,7 @@ phase correction, which is folded into the beam weights. The block is one flat
 level in ASAP7 at 1.0625 GHz (941 ps), with about 56,000 cells and 20 SRAM
 macros.
 
-![Routed layout, metal layers M2 to M9, the final database of signoff-10 (release 1.4), drawn by flow/scripts/route_picture.py](runs/route.png)
+![Routed layout, metal layers M2 to M9, the final database of signoff-11, drawn by flow/scripts/route_picture.py](runs/route.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), the review
@@ -20,76 +20,100 @@ and what the top needs to close around the block is in
 
 ## Status
 
-**Release 1.4** builds the saturation count of release 1.3 from the sources
-(rtl, model, testbench and test cases; the testbench equals the locked one)
-and designs spare cells into the base for a later metal-only change: 27
-islands of 24 cells, 648 spares or 1.14% of the function's cells, placed
-after global placement by `flow/scripts/spares.tcl` and held to the plan's
-bounds by `make spare-report` (the plan, section Spare cells; the review's
-rows P1 to P14 in [doc/design_review.rst](doc/design_review.rst)). The
-development runs are in [runs/spares-01.rst](runs/spares-01.rst).
+The current design is release 1.4's (the saturation count of release 1.3
+built from the sources, and 648 spare cells in 27 islands for a later
+metal-only change) with three RTL repairs:
 
-Its first full run is signoff-10: `make signoff THREADS=8
-SIGNOFF_RUN_ARGS="--record -j 7"` of a clean clone of 25b59af with an empty
-build folder, run once from start to end with no stop and no change
-([runs/signoff-10.rst](runs/signoff-10.rst)). The flow step passed in 8,021
-s, its sign-off step gave **SIGNOFF PASS** (28 checks) and renewed the
-`bwf` rows of runs/signoff.csv, and every own check passed but the
-integration check (the row in `signoff/pending`), so `make signoff` ends
-with "10 passed, 1 failed". The spare report passed 9 of 9 on the final
-database. The release run, `signoff run signoff/bwf.toml --release` on the
-same database, gave **SIGNOFF PASS** (29 checks, record 20 of 20)
-([runs/release-1.4.rst](runs/release-1.4.rst)).
+- The APB side is held in reset while the core reset is applied, and
+  `apb_pready` and `apb_pslverr` are low from the cycle that ends with the
+  edge that applies it. An access under way at the core reset, or started
+  during it, completes with `apb_pslverr` once the APB side has left the
+  reset, and a completion registered at the first two `apb_clk` edges after
+  the fall returns the core's answer from before the reset. Before the repair,
+  a read cut by a core reset could return 0 without an error, and accesses
+  completed while the APB side was in reset.
+- The read data and error of an access keep their values through a core
+  reset.
+- After an aborted calibration burst, `s_axis_tready` is high again in the
+  slot that starts at the first frame boundary after the edge that samples
+  the guard low, one frame earlier than before in some alignments.
 
-Release 1.4 is **not signed off at every target**: signoff-10's database
-holds 2,225 hold buffers, 1,140 of them on memory inputs, against the budget
-of 1,900 and 500. The merged netlist's bank enable paths kept the memory
-clocks late (runs/spares-01.rst). The fix, c35e18e, lets the memory clocks
-move until their input setup reaches 0 ps and repairs setup after the move;
-at global route it gave 1,348 hold buffers, 361 on memory inputs, with setup
-at +25.5 ps. It came after signoff-10, so `make signoff` of main has not run
-to GDS, and the release needs one more full run. Every other target of
-release 1.4 is met in signoff-10 but the integration check's row, which
-stays open as in releases 1.1 to 1.3.
+The bench's `apb_reset` run holds every access across a core reset to the
+specification's third-edge bound, with reads of known values swept across the
+access, and its `guard` run checks the exact return of the stream after an
+abort. On the RTL before the repairs 300 of the new cases fail; on the
+repaired RTL none does (commit 7a08fc8). The specification states the repaired
+behaviour and closes the gaps that a reader had to guess.
+
+Its full run is signoff-11: `make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record
+-j 7"` of a clean clone of 6b556f2 with an empty build folder, run once from
+start to end with no stop and no change ([runs/signoff-11.rst](runs/signoff-11.rst)).
+The flow step passed in 5,003 s, its sign-off step gave **SIGNOFF PASS** (28
+checks) and renewed the `bwf` rows of runs/signoff.csv, and `make signoff`
+ended with "9 passed, 2 failed": the integration check, open since release
+1.1, and the spare report's leaf distance. The release run,
+`signoff run signoff/bwf.toml --release` on the same database from 47b15b9,
+whose bench holds the new checks, RELEASE_RESULT.
+
+The design is **not signed off at every target**: two rows below stay open,
+each with its row in `signoff/pending`. The hold-buffer budget that
+signoff-10 missed is met (1,523 and 339 on memory inputs).
 
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
 figures. Each figure below names its run, described in [runs/](runs/).
+"signoff-11" is the `make signoff` run of 6b556f2, and "release run" is the
+release run of signoff-11's database from 47b15b9.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-10, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-10, workload | met |
-| bench runs | all pass | 15 of 15 bench items (the saturation runs among them); gate simulation 20 of 20 on both netlists | signoff-10 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20) | signoff-10 | met |
-| coverage | 90% of lines and branches | 99.7%, 98.6% | signoff-10 | met |
-| three-column build | latency at most 11, the saturation count checked | 11, count and interrupt checked | `tests/columns3/run.sh` on the sources of b460abf, outside signoff-10 | met |
-| cells | about 50,000 | 54,619 synthesized, 56,887 of the function at the end | signoff-10, `design-report` | met |
-| spare cells | 1% to 2% of the function's cells, the plan's bounds | 648 (1.14%) in 27 islands; every cell within 37.1 um of a complete island (limit 40), every spare flop within 51.5 um of an ungated leaf with room (limit 60) | signoff-10, `spare-report` | met |
-| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-10 | met |
-| setup at SS, TT, FF | WNS ≥ 0 | func +1.2, +5.4, +6.9 ps (TX lanes against their clock); worst `core_clk` path +30.0 ps at SS (matrix); shift +787.7 ps at SS | signoff-10 | met |
-| hold at SS, TT, FF | WNS ≥ 0 | func +3.4, +10.6, +9.0 ps; shift +9.4, +6.8, +4.2 ps | signoff-10 | met |
-| hold buffers | at most 1,900, at most 500 on memory inputs | 2,225, 1,140 on memory inputs (1,348 and 361 at global route with c35e18e, spares-01d) | signoff-10, `make hold-buffers` | open |
-| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.2 ps at SS, 6.9 ps at FF | signoff-10, `tx-skew-report`, `lane-report` | met |
-| TX lane to lane skew | 50 ps | 5.1 ps SS, 3.4 ps FF | signoff-10, `lane-report` | met |
-| RX capture margin | positive | 116.0 ps SS, 138.9 ps FF | signoff-10, `lane-report` | met |
-| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 16.6 ps; SS −17.2 ps | signoff-10, `integration-check` | open |
-| core_clk insertion, skew | 350 ps, 80 ps | 337.1, 68.7 ps SS; 238.0, 53.1 ps FF | signoff-10, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 88.2, 3.7 ps SS; 57.0, 3.2 ps FF | signoff-10, `clock-report` | met |
-| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-10 | met |
-| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-10 | met |
-| static IR drop | 3% per rail | 2.26% worst rail (15.8 mV, VSS), VDD 1.87% | signoff-10 | met |
-| power | within 1% of release 1.3's 134.76 mW at TT on the workload | 134.771 mW, 14.971 mW outside the memories | signoff-10 | met |
-| SLVT share | at most 28% | 1.83% of the function, 1.81% with the spares | signoff-10, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-10, `design-report` | met |
-| scan shift | every chain, chains balanced | 16 chains, 6,487 flops, all shift: 14 core_clk chains of 435, apb_clk 98, rx_clk 299; 54 unused spare flops on none | signoff-10, `scan-shift` | met |
-| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-10, `four-state` | met |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-11, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-11, workload | met |
+| bench runs | all pass | RELEASE_BENCH | release run | RELEASE_BENCH_STATE |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20); five survivors, no better test written for them | signoff-11 | met |
+| coverage | 90% of lines and branches | 99.73%, 98.79% | signoff-11 | met |
+| three-column build | latency at most 11, the saturation count checked | 11, count and interrupt checked | `tests/columns3/run.sh` on the sources of 47b15b9, outside signoff-11 | met |
+| cells | about 50,000 | 54,315 synthesized, 55,705 of the function at the end | signoff-11, `design-report` | met |
+| spare cells | 1% to 2% of the function's cells, the plan's bounds | 648 (1.16%) in 27 islands; every cell within 37.15 um of a complete island (limit 40); 4 spare flops of islands west0 and channel_s0 lie 61.3 to 81.6 um from an ungated leaf with room (limit 60) | signoff-11, `spare-report` | open |
+| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-11 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | func +1.8, +5.8, +7.2 ps (TX lanes against their clock); worst `core_clk` path +32.5 ps at SS (calibration solver); shift +813.2 ps at SS | signoff-11 | met |
+| hold at SS, TT, FF | WNS ≥ 0 | func +3.6, +10.7, +9.4 ps; shift +22.3, +17.4, +9.0 ps | signoff-11 | met |
+| hold buffers | at most 1,900, at most 500 on memory inputs | 1,523, 339 on memory inputs (func, FF) | signoff-11, `make hold-buffers` | met |
+| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.8 ps at SS, 7.2 ps at FF | signoff-11, `tx-skew-report`, `lane-report` | met |
+| TX lane to lane skew | 50 ps | 4.8 ps SS, 3.2 ps FF | signoff-11, `lane-report` | met |
+| RX capture margin | positive | 113.7 ps SS, 136.6 ps FF | signoff-11, `lane-report` | met |
+| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 19.1 ps; SS −15.7 ps | signoff-11, `integration-check` | open |
+| core_clk insertion, skew | 350 ps, 80 ps | 339.1, 60.7 ps SS; 237.6, 53.0 ps FF | signoff-11, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 88.1, 4.0 ps SS; 56.8, 3.8 ps FF | signoff-11, `clock-report` | met |
+| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-11 | met |
+| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-11 | met |
+| static IR drop | 3% per rail | 2.25% worst rail (15.8 mV, VSS), VDD 1.95% | signoff-11 | met |
+| power | within 1% of release 1.3's 134.76 mW at TT on the workload | 134.695 mW, 14.896 mW outside the memories | signoff-11 | met |
+| SLVT share | at most 28% | 1.81% of the function, 1.79% with the spares | signoff-11, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-11, `design-report` | met |
+| scan shift | every chain, chains balanced | 16 chains, 6,487 flops, all shift: 14 core_clk chains of 435, apb_clk 98, rx_clk 299; 54 unused spare flops on none | signoff-11, `scan-shift` | met |
+| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-11, `four-state` | met |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The memories have typical-only timing views, so their paths, their
 power and the IR drop are estimates.
 
+Known weaknesses: five mutants survive the bench (two in the weights unit,
+one in the calibration solver, one in the APB strobes' reset and one in a
+reset synchronizer), as in every run since signoff-04, and no better test has
+been written for them. The bench's RX reset sweep after an abort passes on
+the RTL before the repair too, because the specification lets the core take
+an RX reset up to five edges late; aborts by an RX FIFO error keep a 64-cycle
+bound. The three-column build's calibration is not simulated, and the
+specification's three-column range of `t0` is derived from the RTL.
+
 ### Earlier releases
+
+**Release 1.4** as first built, 25b59af, has signoff-10 as its database
+([runs/signoff-10.rst](runs/signoff-10.rst),
+[runs/release-1.4.rst](runs/release-1.4.rst)). It gave SIGNOFF PASS and met
+the spare report, but missed the hold-buffer budget (2,225 and 1,140 on memory
+inputs), which c35e18e fixed in the tree stage.
 
 **Release 1.3** is rebuilt from its own commit, 9ce8f71, whose `make
 signoff` rebuilds release 1.2's database and applies the release 1.3 ECO
@@ -122,6 +146,7 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `make gds` | the flow to the final database and GDS in `build/bwf/`; the ECO repairs the routed database, and `ECO_REPAIR=0` leaves it as routed |
 | `make views` | abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC and pin order in `build/views/` ([doc/integration.rst](doc/integration.rst)) |
 | `make clock-report tx-skew-report` | clock insertion and skew, TX lanes against their clocks and RX capture margin, at SS and FF |
+| `make shift-port-report` | the worst shift hold between registers of different clock ports, at SS and FF, which bounds the skew a top may leave between the ports in shift |
 | `make design-report four-state scan-shift` | utilization, SLVT share and M7 reservation, spares counted apart; the four-state reset test; the scan shift through every chain |
 | `make spare-report` | each spare island's cells, places and distances on the final database, held to the plan's bounds, written to `build/bwf/reports/spare_report.txt` and shipped as `build/views/bwf_spares.txt` |
 | `make lane-report integration-check` | each TX lane against its forwarded clock and each RX lane's margin at SS and FF; the views timed with the DAC and ADC black boxes, and the abstract checked against the GDS and pin order |
@@ -134,7 +159,10 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks (11 cores) beside the flow through global
-placement and the spare islands (4 cores). A clean clone of 25b59af (release
+placement and the spare islands (4 cores). A clean clone of 47b15b9 (the
+repairs, the bench's new checks and the specification) with an empty HOME
+passed 5 of 5 in 812 s beside the sign-off step of signoff-11 (bench,
+mutants and coverage 812 s, flow 348 s, early sign-off 83 s). A clean clone of 25b59af (release
 1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
 detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
 s, early sign-off 97 s). A clean clone of 7d0dbbe (signoff-10's records)
