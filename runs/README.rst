@@ -300,7 +300,8 @@ stage builds the forwarded-clock chains.
      - make signoff of a clean clone of 6b556f2 (APB reset and abort repairs,
        c35e18e's tree stage), 8 threads, run once to its end
      - GDS, sign-off (SIGNOFF PASS, 28 checks), views and own checks (all
-       but the integration check and the spare report's leaf distance pass)
+       but the integration check and the spare report's leaf distance pass),
+       release run from 47b15b9 (SIGNOFF PASS, 29 checks, record 20 of 20)
      - +1.8 (sign-off, TX lanes); worst core_clk +32.5 (calibration solver)
      - 0
      - met at SS, TT and FF in func and shift (FF shift +9.0, func +9.4);

@@ -188,9 +188,30 @@ Against signoff-10
      - 8,021 s
      - 5,003 s
 
+Release run
+-----------
+
+``signoff run signoff/bwf.toml --release -j 12 --out ...`` in the same
+checkout at 47b15b9, on signoff-11's database, from 12:45 to 13:24 (2,291 s),
+beside ``make hold-buffers`` and, for its first 13 minutes, CI of 47b15b9:
+
+::
+
+   PASS  bench        15 of 15 items passed, 1674 s
+   PASS  gatesim      20 of 20 items passed, 2274 s
+   PASS  mutants      2 of 2 items passed, 2279 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bwf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench and gate simulation ran the new checks of ``apb_reset`` and
+``guard`` on the RTL, the synthesized netlist and the final netlist, and every
+one passed. Mutants stayed at 29 of 30 and 16 of 20 in control, with the same
+five survivors as the sign-off step.
+
 What was not run
 ----------------
 
 The sign-off step's bench and gate simulation ran 6b556f2's bench; the new
-checks ran on this database in the release run only. The three-column build
-was not rebuilt or simulated for this run.
+checks ran on this database in the release run only. The three-column test
+(``tests/columns3/run.sh``) ran on the sources of 47b15b9 and passed, but the
+three-column build was not laid out, and its calibration is not simulated.

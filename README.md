@@ -53,7 +53,8 @@ checks) and renewed the `bwf` rows of runs/signoff.csv, and `make signoff`
 ended with "9 passed, 2 failed": the integration check, open since release
 1.1, and the spare report's leaf distance. The release run,
 `signoff run signoff/bwf.toml --release` on the same database from 47b15b9,
-whose bench holds the new checks, RELEASE_RESULT.
+whose bench holds the new checks, gave **SIGNOFF PASS** (29 checks, record 20
+of 20) in 2,291 s.
 
 The design is **not signed off at every target**: two rows below stay open,
 each with its row in `signoff/pending`. The hold-buffer budget that
@@ -69,7 +70,7 @@ release run of signoff-11's database from 47b15b9.
 |---|---|---|---|---|
 | subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-11, workload | met |
 | latency to the last word | at most 9, constant | 9, constant | signoff-11, workload | met |
-| bench runs | all pass | RELEASE_BENCH | release run | RELEASE_BENCH_STATE |
+| bench runs | all pass | 15 of 15 bench items with the new checks; gate simulation 20 of 20 on the synthesized and the final netlist | release run | met |
 | mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20); five survivors, no better test written for them | signoff-11 | met |
 | coverage | 90% of lines and branches | 99.73%, 98.79% | signoff-11 | met |
 | three-column build | latency at most 11, the saturation count checked | 11, count and interrupt checked | `tests/columns3/run.sh` on the sources of 47b15b9, outside signoff-11 | met |
