@@ -20,6 +20,41 @@ those repairs, the specification's text, ``make shift-port-report`` and the
 pending row of the spare report, and changes nothing that the flow reads. The
 release run of ``signoff/bwf.toml`` ran there on the same database (below).
 
+The bench's new checks (7a08fc8) were run on the RTL before the repairs
+(92f72fa's ``bwf_apb.v`` and ``bwf_cal.v``, with ``+keep_going``) and on the
+repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - before the repairs
+     - repaired
+   * - writes, row commits and refolds across resets
+     - 113 of 430 fail
+     - 0 of 430
+   * - row commits with a core reset near the acknowledge
+     - 16 of 16 fail
+     - 0 of 16
+   * - reads of ID and CAL_LAG across a 40 ns core reset
+     - 124 of 178 fail
+     - 0 of 178
+   * - reads of ID started in a 200 ns core reset
+     - 19 of 19 fail
+     - 0 of 19
+   * - guard pulses aborting a burst
+     - 4 of 16 fail
+     - 0 of 16
+   * - RX resets aborting a burst
+     - 0 of 16 fail
+     - 0 of 16
+
+Before the repairs, 32 of the reads completed without ``apb_pslverr`` and
+returned 0, and accesses completed with ``apb_pready`` and ``apb_pslverr``
+high while the APB side was in reset. The RX reset sweep passes on both,
+because the specification lets the core take an RX reset up to five edges
+late and the old RTL returned at the latest frame that allows.
+
 Stage times: synthesis 65 s, floorplan and grid 122 s, global placement 172
 s, spares 10 s, placement 50 s, tree 327 s, shift hold 60 s, global route
 175 s, detailed route 1,383 s, ECO 2,617 s, GDS 21 s; the flow step took

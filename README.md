@@ -29,21 +29,18 @@ metal-only change) with three RTL repairs:
   edge that applies it. An access under way at the core reset, or started
   during it, completes with `apb_pslverr` once the APB side has left the
   reset, and a completion registered at the first two `apb_clk` edges after
-  the fall returns the core's answer from before the reset. Before the repair,
-  a read cut by a core reset could return 0 without an error, and accesses
-  completed while the APB side was in reset.
+  the fall returns the core's answer from before the reset.
 - The read data and error of an access keep their values through a core
   reset.
 - After an aborted calibration burst, `s_axis_tready` is high again in the
   slot that starts at the first frame boundary after the edge that samples
-  the guard low, one frame earlier than before in some alignments.
+  the guard low.
 
 The bench's `apb_reset` run holds every access across a core reset to the
 specification's third-edge bound, with reads of known values swept across the
 access, and its `guard` run checks the exact return of the stream after an
-abort. On the RTL before the repairs 300 of the new cases fail; on the
-repaired RTL none does (commit 7a08fc8). The specification states the repaired
-behaviour and closes the gaps that a reader had to guess.
+abort (commit 7a08fc8, runs/signoff-11.rst). The specification states the
+repaired behaviour.
 
 Its full run is signoff-11: `make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record
 -j 7"` of a clean clone of 6b556f2 with an empty build folder, run once from
