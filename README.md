@@ -119,7 +119,10 @@ signoff` rebuilds release 1.2's database and applies the release 1.3 ECO
 database, signed off with its own configuration and a `[frozen]` table). Its
 records are [runs/signoff-09.rst](runs/signoff-09.rst),
 [runs/release-1.3.rst](runs/release-1.3.rst) and
-[runs/eco-saturation-01.rst](runs/eco-saturation-01.rst).
+[runs/eco-saturation-01.rst](runs/eco-saturation-01.rst). The functional ECO
+scripts (`flow/scripts/eco_functional.tcl` and the scripts it calls) stay in
+the tree outside main's build and CI, and run at 9ce8f71, whose `make
+signoff` applies them.
 
 **Release 1.2** is commit cf77e3d, with signoff-08 as its database
 ([runs/signoff-08.rst](runs/signoff-08.rst),
