@@ -310,3 +310,15 @@ stage builds the forwarded-clock chains.
      - 0
      - 55,705 cells and 648 spares
      - signoff-11.rst
+   * - mutants-01
+     - the five surviving mutants of signoff-11 made by hand in the RTL of
+       29f18cd and run beside the block on all ten bench runs (scratch
+       harness, not kept)
+     - simulation only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants-01.rst
