@@ -165,7 +165,9 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 placement and the spare islands (4 cores). A clean clone of 47b15b9 (the
 repairs, the bench's new checks and the specification) with an empty HOME
 passed 5 of 5 in 812 s beside the sign-off step of signoff-11 (bench,
-mutants and coverage 812 s, flow 348 s, early sign-off 83 s). A clean clone of 25b59af (release
+mutants and coverage 812 s, flow 348 s, early sign-off 83 s), and a clean
+clone of e657c4e (this release's records) passed 5 of 5 in 760 s on an
+otherwise idle machine. A clean clone of 25b59af (release
 1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
 detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
 s, early sign-off 97 s). A clean clone of 7d0dbbe (signoff-10's records)
