@@ -225,6 +225,7 @@ check mix [expr {$incomplete == {} && $stray_problems == {}}] \
     : "[expr {[llength $islands] - [llength $incomplete]}] of [llength $islands] islands hold their mix; [join [concat [lrange $incomplete 0 5] $stray_problems] {; }]"}]
 
 # Check that no spare input floats and no unused spare output drives a net
+# A spare flop's clock pin is held to its island's tree by the scan_and_clock check below.
 set floating {}
 set driving {}
 foreach name [dict keys $spares] {
@@ -246,7 +247,7 @@ foreach name [dict keys $spares] {
       set net_drivers [drivers $net]
       if { $net_drivers == {} } {
         lappend floating "$pin on [$net getName], which has no driver"
-      } elseif { !$used } {
+      } elseif { !$used && [$mterm getSigType] != "CLOCK" } {
         foreach driver $net_drivers {
           set driver_kind [tie_kind $driver]
           if { $driver_kind == "" } {
@@ -279,7 +280,7 @@ foreach name [dict keys $spares] {
   }
 }
 check floating_inputs [expr {$floating == {} && [dict size $spares] > 0}] \
-  [expr {[dict size $spares] == 0 ? "no spare cells" : $floating == {} ? "every spare input on a driven net, every unused one on a tie of its kind"
+  [expr {[dict size $spares] == 0 ? "no spare cells" : $floating == {} ? "every spare input on a driven net, every unused one but a flop's clock on a tie of its kind"
     : "[llength $floating] spare inputs: [join [lrange $floating 0 5] {; }]"}]
 check open_outputs [expr {$driving == {} && [dict size $spares] > 0}] \
   [expr {[dict size $spares] == 0 ? "no spare cells" : $driving == {} ? "no unused spare output drives a net, every tie net feeds its own island only"
@@ -487,12 +488,27 @@ foreach leaf $leaves {
 puts "spare_report: [llength $leaves] clock leaf nets ([join [lmap {clock count} $leaf_clocks {format "%s %d" $clock $count}] {, }]),\
  [llength $flops] spare flops"
 
-# Check each unused spare flop's distance to a leaf of each island clock with room
+# Check each unused spare flop's distance to a leaf of each of its island's clocks
+# A flop whose clock pin is on an ungated leaf of that clock needs no new clock wire, so its own leaf
+# needs no room; any other clock of its island needs an ungated leaf with room for one more sink.
 set leaf_rows {}
 set leaf_problems {}
 set island_clocks [dict create]
 foreach island $islands {
   dict set island_clocks [lindex $island 0] [lindex $island 4]
+}
+set leaf_of_net [dict create]
+foreach leaf $leaves {
+  dict set leaf_of_net [[lindex $leaf 0] getName] $leaf
+}
+proc own_leaf {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" && [$iterm getNet] != "NULL"
+         && [dict exists $::leaf_of_net [[$iterm getNet] getName]] } {
+      return [dict get $::leaf_of_net [[$iterm getNet] getName]]
+    }
+  }
+  return ""
 }
 foreach name $flops {
   if { $name in $used_names } {
@@ -503,7 +519,18 @@ foreach name $flops {
     continue
   }
   lassign [centre [dict get $spares $name]] x y
+  set own [own_leaf [dict get $spares $name]]
   foreach clock [dict get $island_clocks [dict get $owner $name]] {
+    if { $own != "" && [lindex $own 3] == $clock } {
+      lassign $own net driver sinks source leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      lappend leaf_rows [list $name $clock [$net getName] [$driver getName] $sinks $distance \
+        [expr {$distance <= $leaf_limit ? "ok, its own leaf" : "far, its own leaf"}]]
+      if { $distance > $leaf_limit } {
+        lappend leaf_problems [format "%s: its own %s leaf %s at %.2f um" $name $clock [$net getName] $distance]
+      }
+      continue
+    }
     set best ""
     set best_distance 1e30
     set full 0
@@ -543,12 +570,13 @@ if { $flops == {} } {
   check leaf_distance 1 "every spare flop is used"
 } else {
   check leaf_distance [expr {$leaf_problems == {}}] \
-    [expr {$leaf_problems == {} ? [format "every spare flop within %.2f um of a leaf of each of its clocks with fewer than %s sinks, limit %s um" \
+    [expr {$leaf_problems == {} ? [format "every spare flop within %.2f um of its own ungated leaf and of a leaf with fewer than %s sinks of each other clock of its island, limit %s um" \
       $leaf_worst $cluster_size $leaf_limit]
       : "[llength $leaf_problems] of [llength $leaf_rows] flop clocks: [join [lrange $leaf_problems 0 5] {; }]"}]
 }
 
-# Check that no unused spare flop is on a scan chain or a clock
+# Check that no unused spare flop is on a scan chain and that each is clocked by its island's tree
+# The clock pin must be on an ungated leaf of the island's clock that spare_flop_clock gives the flop.
 proc on_tie {inst pin} {
   set iterm [$inst findITerm $pin]
   if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
@@ -558,14 +586,31 @@ proc on_tie {inst pin} {
   return [expr {$net_drivers != {} && [lsearch -exact [lmap driver $net_drivers {tie_kind $driver}] ""] < 0}]
 }
 set chain_problems {}
+set clocked [dict create]
 foreach name $flops {
   if { $name in $used_names } {
     continue
   }
   set inst [dict get $spares $name]
+  set expected_clock ""
+  if { [dict exists $owner $name] && [regexp {_(\d+)$} $name -> flop_index] } {
+    set expected_clock [spare_flop_clock [dict get $island_clocks [dict get $owner $name]] $flop_index]
+  }
   foreach mterm [[$inst getMaster] getMTerms] {
     set pin [$mterm getName]
-    if { [$mterm getSigType] == "CLOCK" || $pin in {SI SE} } {
+    if { [$mterm getSigType] == "CLOCK" } {
+      set net [[$inst findITerm $pin] getNet]
+      if { $net == "NULL" } {
+        lappend chain_problems "$name/$pin on no net"
+      } elseif { ![dict exists $leaf_of_net [$net getName]] } {
+        lappend chain_problems "$name/$pin on [$net getName], no clock leaf"
+      } elseif { $expected_clock == "" || [lindex [dict get $leaf_of_net [$net getName]] 3] != $expected_clock } {
+        lappend chain_problems "$name/$pin on [$net getName], a leaf of\
+ '[lindex [dict get $leaf_of_net [$net getName]] 3]', not of the ungated $expected_clock"
+      } else {
+        dict incr clocked $expected_clock
+      }
+    } elseif { $pin in {SI SE} } {
       if { ![on_tie $inst $pin] } {
         set net [[$inst findITerm $pin] getNet]
         lappend chain_problems "$name/$pin on [expr {$net == "NULL" ? "no net" : [$net getName]}], no tie net"
@@ -580,7 +625,9 @@ foreach name $flops {
 }
 check scan_and_clock [expr {$flops != {} && $chain_problems == {}}] \
   [expr {$flops == {} ? "no spare flops" : $chain_problems == {}
-    ? "[llength $flops] spare flops with CLK, SI and SE on tie nets and QN open, [llength [lmap name $flops {expr {$name in $used_names ? $name : [continue]}}]] used"
+    ? "[llength $flops] spare flops with SI and SE on tie nets, QN open and CLK on an ungated leaf of their island's clock\
+ ([join [lmap {clock count} $clocked {format "%s %d" $clock $count}] {, }]),\
+ [llength [lmap name $flops {expr {$name in $used_names ? $name : [continue]}}]] used"
     : "[llength $chain_problems] pins: [join [lrange $chain_problems 0 5] {; }]"}]
 
 # Check the spares' share of the standard cells

@@ -5,8 +5,9 @@
 # The mix of one island: master, count, and the tie cell that holds its inputs
 # The drive strengths are those that the release 1.3 ECO and the base flow's ECO passes used most.
 # Inputs of AND-type gates are tied high and all others low, so each gate's output rests at a
-# constant that no input can glitch. Every input of a spare flop is tied low: it holds no clock and
-# takes no scan data until a metal-only change connects it.
+# constant that no input can glitch. Every input of a spare flop but its clock is tied low: it takes
+# no data or scan data until a metal-only change connects it, and its clock pin is a sink of the tree
+# (spare_flop_clock).
 proc spare_mix {} {
   return {
     {INVx1_ASAP7_75t_L 2 lo}
@@ -27,6 +28,12 @@ proc spare_mix {} {
     {XNOR2x2_ASAP7_75t_L 1 lo}
     {SDFHx1_ASAP7_75t_L 2 lo}
   }
+}
+
+# The clock of an island's spare flop number index: the island's clocks in turn, so that an island
+# that serves two clocks has a flop on each and one that serves core_clk alone has both on it
+proc spare_flop_clock {clocks index} {
+  return [lindex $clocks [expr {$index % [llength $clocks]}]]
 }
 
 # Masters of the island's own tie cells, one of each kind an island

@@ -1,10 +1,12 @@
 # Spare cells, inserted after global placement
 # Each island of spare_islands.tcl gets the mix of spare_mix and one high and one low tie cell. Every
-# spare input is held by the island's tie cells and no spare output is connected. Spare gates and
-# ties are dont_touch, so that no repair resizes, buffers or removes them; spare flops stay free,
-# since a dont_touch flop stops the tree builder, and with their clock pin tied low they are no sink
-# of any tree. The scan stitch has run before this stage, so no spare flop is on a chain.
-# The plan, section Spare cells, gives the reasons.
+# spare input but a flop's clock is held by the island's tie cells and no spare output is connected.
+# Each spare flop's clock pin is on the port net of one of its island's clocks (spare_flop_clock), so
+# that the tree builder makes it a sink of an ungated leaf of that clock, wherever the island lies:
+# a metal-only change that uses the flop needs no new clock wire, and no leaf's load changes. Spare
+# gates and ties are dont_touch, so that no repair resizes, buffers or removes them; spare flops stay
+# free, since a dont_touch flop stops the tree builder. The scan stitch has run before this stage, so
+# no spare flop is on a chain. The plan, section Spare cells, gives the reasons.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/spare_islands.tcl
 
@@ -86,7 +88,17 @@ foreach island [spare_islands $block] {
         if { [$mterm getSigType] in {POWER GROUND} } {
           continue
         }
-        if { [$mterm getIoType] == "INPUT" } {
+        if { [$mterm getIoType] != "INPUT" } {
+          continue
+        }
+        if { [$mterm getSigType] == "CLOCK" } {
+          set clock [spare_flop_clock $clocks $index]
+          set bterm [$block findBTerm $clock]
+          if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+            utl::error FLW 63 "spares: island $name serves $clock, which is no port of the block"
+          }
+          [$inst findITerm [$mterm getName]] connect [$bterm getNet]
+        } else {
           [$inst findITerm [$mterm getName]] connect [dict get $ties $kind]
         }
       }

@@ -11,7 +11,7 @@ from netlist import Netlist, plain_name
 
 CHAINS = 16
 PORT = re.compile(r"^scan_out\[(\d+)\]$")
-SPARE_INPUTS = ("CLK", "D", "SE", "SI")
+SPARE_INPUTS = ("D", "SE", "SI")
 
 
 def follow(netlist, net):
@@ -141,6 +141,10 @@ def spare_problem(netlist, name, prefix):
             return f"spare with {pin} open"
         if not tie_net(netlist, net):
             return f"spare with {pin} on {plain_name(net)}, not a tie net"
+
+    # Spare flops are sinks of the clock tree, so that a metal-only change needs no clock wire
+    if clock_port(netlist, name) == "none":
+        return f"spare with CLK on {plain_name(pins.get('CLK') or 'no net')}, no clock"
     return None
 
 

@@ -41,7 +41,7 @@ fi
 echo "  no SPARE_ISLAND_DISTANCE_UM: $(verdict unset)"
 
 # Damage scripts, one a case, each with the check that it must make fail
-cases="float:floating_inputs drive:open_outputs delete:mix move:spread clock:scan_and_clock"
+cases="float:floating_inputs drive:open_outputs delete:mix move:spread clock:scan_and_clock far:leaf_distance"
 
 cat > "$work/float.tcl" <<'EOF'
 set block [ord::get_db_block]
@@ -118,31 +118,37 @@ EOF
 
 cat > "$work/clock.tcl" <<'EOF'
 set block [ord::get_db_block]
-set leaf ""
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] == "CLOCK"
-         && [string match SDF* [[[$iterm getInst] getMaster] getName]]
-         && ![string match "$::env(SPARE_PREFIX)*" [[$iterm getInst] getName]] } {
-      set leaf $net
-      break
-    }
-  }
-  if { $leaf != "" } {
-    break
-  }
-}
 foreach inst [$block getInsts] {
-  if { $leaf != "" && [string match "$::env(SPARE_PREFIX)*_SDFHx1_1" [$inst getName]] } {
+  if { [string match "$::env(SPARE_PREFIX)*_SDFHx1_1" [$inst getName]] } {
+    set tie [$block findNet [regsub {_SDFHx1_1$} [$inst getName] _lo]]
+    if { $tie == "NULL" } {
+      error "no tie-low net beside [$inst getName]"
+    }
     set clk [$inst findITerm CLK]
-    [$clk getNet] setDoNotTouch 0
+    $tie setDoNotTouch 0
     $clk disconnect
-    $clk connect $leaf
-    puts "damage: moved [$inst getName]/CLK onto [$leaf getName]"
+    $clk connect $tie
+    puts "damage: tied [$inst getName]/CLK to [$tie getName]"
     return
   }
 }
-error "no clock leaf net or no spare SDFHx1"
+error "no spare SDFHx1"
+EOF
+
+cat > "$work/far.tcl" <<'EOF'
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if { [string match "$::env(SPARE_PREFIX)*_SDFHx1_1" [$inst getName]] } {
+    lassign [$inst getLocation] x y
+    set step [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 150 * $dbu : -150 * $dbu}]
+    $inst setLocation $x [expr {$y + $step}]
+    puts "damage: moved [$inst getName], still on its leaf, by [expr {$step / $dbu}] um"
+    return
+  }
+}
+error "no spare SDFHx1"
 EOF
 
 # Damage a copy for each case and expect its check to fail
