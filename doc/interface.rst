@@ -588,9 +588,9 @@ it is released, two to four of its own clock edges after the input changes.
      - every core register: configuration, staging buffers, corrections,
        counts, bank validity, beams, both ends of the APB handshakes and of
        the RX FIFO
-     - an APB access under way, or started while the core is in reset,
-       completes with ``apb_pslverr`` high once the APB side has left the
-       reset; the RX FIFO restarts
+     - an APB access under way, or started before the APB side has left the
+       reset, completes with ``apb_pslverr`` high once the APB side has left
+       the reset; the RX FIFO restarts
    * - ``rx_rst_n``
      - 20 ns
      - the RX capture and both ends of the RX FIFO
@@ -626,6 +626,9 @@ order.
   answer from before the reset. Every later completion carries
   ``apb_pslverr``. A completion is registered at the ``apb_clk`` edge at which
   the requester samples ``apb_pready`` high.
+- An access whose ``apb_psel`` is first sampled at or before the fourth
+  ``apb_clk`` edge after ``core_rst_n`` rises completes with ``apb_pslverr``
+  high and does nothing.
 - While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low,
   from the cycle that ends with the edge that applies the reset.
   After it, ``apb_pready`` is held low until the core's acknowledge reads 0, so

@@ -20,16 +20,17 @@ and what the top needs to close around the block is in
 
 ## Status
 
-The current design is release 1.4's (the saturation count of release 1.3
+The current design is release 1.4's: the saturation count of release 1.3
 built from the sources, and 648 spare cells in 27 islands for a later
-metal-only change) with three RTL repairs:
+metal-only change. Across resets it behaves as follows:
 
 - The APB side is held in reset while the core reset is applied, and
   `apb_pready` and `apb_pslverr` are low from the cycle that ends with the
   edge that applies it. An access under way at the core reset, or started
-  during it, completes with `apb_pslverr` once the APB side has left the
-  reset, and a completion registered at the first two `apb_clk` edges after
-  the fall returns the core's answer from before the reset.
+  before the APB side has left the reset, completes with `apb_pslverr` once
+  the APB side has left the reset, and a completion registered at the first
+  two `apb_clk` edges after the fall returns the core's answer from before
+  the reset.
 - The read data and error of an access keep their values through a core
   reset.
 - After an aborted calibration burst, `s_axis_tready` is high again in the
@@ -39,8 +40,7 @@ metal-only change) with three RTL repairs:
 The bench's `apb_reset` run holds every access across a core reset to the
 specification's third-edge bound, with reads of known values swept across the
 access, and its `guard` run checks the exact return of the stream after an
-abort (commit 7a08fc8, runs/signoff-11.rst). The specification states the
-repaired behaviour.
+abort.
 
 Its full run is signoff-11: `make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record
 -j 7"` of a clean clone of 6b556f2 with an empty build folder, run once from
@@ -101,10 +101,10 @@ signoff-04. Side by side with the block, four change no port in the
 four-column build and one moves the APB side's release within the
 specification's two to four edges, so no check was added
 ([runs/mutants-01.rst](runs/mutants-01.rst)); one may be visible in the
-three-column build, which was not tried. The bench's RX reset sweep after an abort passes on
-the RTL before the repair too, because the specification lets the core take
-an RX reset up to five edges late; aborts by an RX FIFO error keep a 64-cycle
-bound. The three-column build's calibration is not simulated, and the
+three-column build, which was not tried. The bench's RX reset sweep after an abort checks the
+stream's return only to the specification's five-edge allowance for the core's
+RX reset, so a return up to that late passes; aborts by an RX FIFO error keep a
+64-cycle bound. The three-column build's calibration is not simulated, and the
 specification's three-column range of `t0` is derived from the RTL.
 
 ### Earlier releases
