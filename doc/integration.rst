@@ -69,18 +69,20 @@ The block carries 27 islands of spare cells in its base layers, for a fix in
 metal only. Each island holds two inverters, four buffers (BUFx2 to
 BUFx6f), NAND2, NOR2, AND2, AOI21, OAI21, AOI22, OAI22, AO21, OA21, OA222,
 XOR2 and XNOR2 gates and two SDFHx1 scan flops, all LVT, with one tie-high
-and one tie-low cell that hold every spare input. No spare output is
-connected, no spare flop is clocked or on a scan chain, and the spare gates,
-ties and tie nets are ``dont_touch``. Their names begin with ``spare_`` and
+and one tie-low cell that hold every spare input but the flops' clocks. No
+spare output is connected and no spare flop is on a scan chain. Each spare
+flop is a sink of an ungated leaf of its island's clock, so using it needs no
+clock wire. The spare gates, ties and tie nets are ``dont_touch``. Their names begin with ``spare_`` and
 then the island's name. ``bwf.v`` lists them with the function's cells.
 
 ``bwf_spares.txt`` is the spare report of the final database (``make
 spare-report``). For each island it gives the centre, the clocks that its
 flops can join, every cell with its master and place, and which function
-cells have it as their nearest island. For each spare flop and clock it
-names the nearest leaf net that is not behind a clock gate and drives fewer
-than 30 sinks, with its distance. Every function cell lies within 40 um of a
-complete island and every spare flop within 60 um of such a leaf. If you
+cells have it as their nearest island. For each spare flop it names the
+leaf net that clocks it, and for the other clock of an island that serves two
+the nearest leaf net that is not behind a clock gate and drives fewer than 30
+sinks, each with its distance. Every function cell lies within 40 um of a
+complete island and every spare flop within 60 um of each such leaf. If you
 change the block in metal at the top, clear ``dont_touch`` on the spares and
 tie nets that you use, leave a used gate's unused inputs on their tie net,
 and put a used spare flop on a chain between two flops of the leaf that

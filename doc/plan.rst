@@ -461,7 +461,7 @@ island holds:
      - low
    * - SDFHx1
      - 2
-     - low (CLK, D, SE, SI)
+     - low (D, SE, SI), CLK on the tree
    * - TIEHIx1, TIELOx1
      - 1 each
      - (the island's ties)
@@ -533,33 +533,43 @@ the tap to drive the first leg. Every standard cell lies within 40 um
 (Manhattan, centre to centre) of a complete island, one with its whole mix
 unused.
 
-A spare flop joins the tree as one more sink of an existing leaf buffer, not
-behind a clock gate, that drives fewer than 30 sinks (``CLOCK_CLUSTER_SIZE``,
-the tree's own cluster size). On M5 (19 ohm and 0.17 fF a micron), 60 um of
-clock wire and a flop's clock pin add about 11 fF to the leaf, which moves
-the leaf's delay at SS by about 4 ps (a BUFx12 takes 0.4 ps a fF), less than
-the flow's hold margin of 5 ps, so the leaf's other sinks keep their hold.
-That margin would be used up at about 70 um. The new sink itself sees about
-6 ps more of wire delay, which the change's own timing check covers. Only 46
-of the 469 leaves are not behind a clock gate, so they lie further apart than
-the leaves of the gated registers. Each spare flop therefore lies within 60 um of such
-a leaf of each clock that its island serves: core_clk everywhere, apb_clk in
-the first north channel and rx_clk in the second east island. A register
-behind a clock gate is fixed with an ungated leaf and its enable folded into
-D by spare gates.
+Each spare flop is a sink of the clock tree from the start. The insertion
+stage connects its clock pin to the port net of one of its island's clocks
+before the tree is built, so the tree builder puts an ungated leaf within
+reach of every island. Both flops of an island take core_clk, except in the
+first north channel (one flop on core_clk and one on apb_clk) and in the
+second east island (core_clk and rx_clk). A change that uses a spare flop on
+its own clock therefore adds no clock wire and no load to any leaf, and the
+flop's clock arrives balanced with the registers around it. Only about one
+leaf in ten is ungated, so without this an island could lie far from every
+leaf that a spare flop may join.
+
+A spare flop that must take its island's other clock joins a leaf of that
+clock as one more sink. The leaf must not be behind a clock gate and must
+drive fewer than 30 sinks (``CLOCK_CLUSTER_SIZE``, the tree's own cluster
+size). On M5 (19 ohm and 0.17 fF a micron), 60 um of clock wire and a flop's
+clock pin add about 11 fF to the leaf, which moves the leaf's delay at SS by
+about 4 ps (a BUFx12 takes 0.4 ps a fF), less than the flow's hold margin of
+5 ps, so the leaf's other sinks keep their hold. That margin would be used up
+at about 70 um. The new sink itself sees about 6 ps more of wire delay, which
+the change's own timing check covers. Each spare flop therefore lies within
+60 um of its own leaf and of such a leaf of each other clock that its island
+serves. A register behind a clock gate is fixed with an ungated leaf and its
+enable folded into D by spare gates.
 
 Insertion
 ~~~~~~~~~
 
 The spares are created after global placement and the scan stitch, so no
-spare flop is on a chain. Every input is tied to the island's tie-high or
-tie-low net and every output is left open, so no spare drives a net. Spare
-gates, ties and tie nets are ``dont_touch``, so no repair resizes, buffers or
-removes them, and ``repair_tie_fanout`` does not split the island's ties. The
-spare flops are not ``dont_touch``, since a ``dont_touch`` flop stops the tree
-builder. With CLK tied low they are no sink of any tree, and no repair acts
-on them because they begin and end no timed path. Spares are counted apart
-from the function in the design report.
+spare flop is on a chain. Every input but a flop's clock is tied to the
+island's tie-high or tie-low net and every output is left open, so no spare
+drives a net. Spare gates, ties and tie nets are ``dont_touch``, so no repair
+resizes, buffers or removes them, and ``repair_tie_fanout`` does not split
+the island's ties. The spare flops are not ``dont_touch``, since a
+``dont_touch`` flop stops the tree builder. With D, SI and SE tied and QN
+open they begin and end no timed path, so no repair acts on them, and they
+only add 54 clock pins to the tree. Spares are counted apart from the
+function in the design report.
 
 Using a spare
 ~~~~~~~~~~~~~
@@ -577,8 +587,9 @@ steps serve a metal-only change.
 
 A change that uses a spare flop also does the following in metal:
 
-1. Its CLK leaves the tie net for the leaf net that the spare report names
-   for that flop and clock.
+1. Its CLK stays on its own leaf. A flop that must take its island's other
+   clock moves to the leaf net that the spare report names for that flop and
+   clock.
 2. It joins a scan chain between two consecutive flops of that leaf, so both
    new links stay within one leaf and need no hold delay beyond what the
    chain had. The spare's SI takes the first flop's QN, the second flop's SI
