@@ -142,8 +142,8 @@ set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if { [string match "$::env(SPARE_PREFIX)*_SDFHx1_1" [$inst getName]] } {
     lassign [$inst getLocation] x y
-    set step [expr {$y < ([$core yMin] + [$core yMax]) / 2 ? 150 * $dbu : -150 * $dbu}]
-    $inst setLocation $x [expr {$y + $step}]
+    set step [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 150 * $dbu : -150 * $dbu}]
+    $inst setLocation [expr {$x + $step}] $y
     puts "damage: moved [$inst getName], still on its leaf, by [expr {$step / $dbu}] um"
     return
   }
