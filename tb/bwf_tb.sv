@@ -1554,37 +1554,55 @@ module bwf_tb;
   int      apb_reset_edges = 0;
   longint  apb_accesses = 0;
 
-  // Count apb_clk edges since core_rst_n last fell and rose, the power-up level counting as a fall
-  int apb_edges_after_fall = 0;
-  int apb_edges_after_rise = -1;
+  // Count apb_clk edges since each reset fell and since core_rst_n rose
+  // The power-up level counts as a fall at time 0. This holds because the bench's registers start at zero. With unknown
+  // registers the asynchronous clear would see no edge at time 0, and the power-up reset would land one edge later.
+  // An edge at the same time as a fall is not counted, because the synchronizer samples the level from before it. The
+  // edge's block may run before or after the reset's own block at that time, so an edge counts only once that block has
+  // recorded the fall, and only if it comes later.
+  realtime core_fall_time = 0.0;
+  realtime apb_fall_time = 0.0;
+  bit      apb_fall_seen = 1'b1;
+  int      apb_edges_after_fall = 0;
+  int      apb_edges_after_rise = -1;
 
   always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
     apb_edges_after_fall = 0;
     apb_edges_after_rise = -1;
   end
 
   always @(posedge core_rst_n) apb_edges_after_rise = 0;
 
-  always @(posedge apb_clk) begin
-    if (!apb_rst_n) apb_reset_edges++;
-    else apb_reset_edges = 0;
-    if (apb_reset_edges >= 4 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
-      fail("PREADY or PSLVERR not low while the APB side is in reset");
+  always @(negedge apb_rst_n) begin
+    apb_fall_time = $realtime;
+    apb_fall_seen = 1'b1;
+  end
 
-    // The APB side applies the core reset at the third apb_clk edge after the fall and leaves it at the second edge
-    // after the rise or later, so PREADY and PSLVERR sampled from the fourth edge after the fall to the second after
-    // the rise come from logic in reset.
-    if (apb_edges_after_fall >= 0) apb_edges_after_fall++;
+  always @(posedge apb_rst_n) apb_fall_seen = 1'b0;
+
+  // Check PREADY and PSLVERR low while the APB side is in reset
+  // Either reset is applied at the third edge after the fall, and the values sampled there are those of the cycle that
+  // this edge ends. The APB side leaves the core reset at the second edge after the rise or later.
+  always @(posedge apb_clk) begin
+    if (apb_rst_n) apb_reset_edges = 0;
+    else if (apb_fall_seen && $realtime > apb_fall_time) apb_reset_edges++;
+    if (apb_reset_edges >= 3 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("PREADY or PSLVERR not low while the APB side is in reset (PREADY %b PSLVERR %b at apb_clk edge %0d after apb_rst_n fell)",
+                     apb_pready, apb_pslverr, apb_reset_edges));
+
+    if (apb_edges_after_fall >= 0 && $realtime > core_fall_time) apb_edges_after_fall++;
     if (apb_edges_after_rise >= 0) apb_edges_after_rise++;
-    if (apb_edges_after_fall >= 4 && apb_edges_after_rise <= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+    if (apb_edges_after_fall >= 3 && apb_edges_after_rise <= 2 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       miss($sformatf("PREADY %b PSLVERR %b at apb_clk edge %0d after core_rst_n fell (%0d after it rose), APB side in reset",
                      apb_pready, apb_pslverr, apb_edges_after_fall, apb_edges_after_rise));
     if (core_phase == 0 && apb_rst_n && apb_reset_edges == 0 && $isunknown(apb_irq))
       fail("apb_irq unknown after reset");
   end
 
+  // Check them again between edges, from the middle of that cycle
   always @(negedge apb_clk)
-    if (apb_edges_after_fall >= 3 && apb_edges_after_rise <= 1 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+    if (apb_edges_after_fall >= 2 && apb_edges_after_rise <= 1 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
       miss($sformatf("PREADY %b PSLVERR %b after apb_clk edge %0d after core_rst_n fell, APB side in reset",
                      apb_pready, apb_pslverr, apb_edges_after_fall));
 
