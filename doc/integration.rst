@@ -185,9 +185,10 @@ each rail only there.
 The requirement allows a static drop of 3% per rail in all. The block's
 drop was analysed with a feed point on its M9 straps for each bump of a
 rail, VDD and VSS each on a pitch of about 50 um, and with each memory
-counted at 3 mW. On signoff-11's database the worst rail, VSS, drops 2.25%
-(15.8 mV) and VDD 1.95% (13.7 mV), so the top's grid and bumps may add at
-most 0.75% on VSS before the sum reaches 3%. A coarser bump pitch than 50 um
+counted at 3 mW. On signoff-12's database the worst rail, VDD, drops 2.71%
+(19.0 mV) and VSS 2.71% (18.9 mV), both beside the clock buffers of the
+codebook memories at about (97.7, 38.6) um, so the top's grid and bumps may
+add at most 0.29% before the sum reaches 3%. A coarser bump pitch than 50 um
 raises the block's own share.
 
 Timing at the top
@@ -232,16 +233,16 @@ skew between them than the worst shift hold slack of the paths that cross
 from one port's tree to another's, or time scan shift flat at the top with
 the real arrivals. A port that arrives late eats into the hold slack of the
 paths into its registers. ``make shift-port-report`` gives these slacks for
-each pair of ports. In signoff-11 the worst at FF is +9.0 ps, from
-``apb_clk`` to ``core_clk``, and +10.0 ps from ``rx_clk`` to ``core_clk``.
-From ``core_clk`` to ``apb_clk`` it is +52.9 ps, and no shift path joins
+each pair of ports. In signoff-12 the worst at FF is +7.7 ps, from
+``apb_clk`` to ``core_clk``, and +12.8 ps from ``rx_clk`` to ``core_clk``.
+From ``core_clk`` to ``apb_clk`` it is +38.9 ps, and no shift path joins
 ``rx_clk`` and ``apb_clk`` or leads into ``rx_clk``.
 
 
 The top times the block from ``bwf_slow.lib`` and ``bwf_fast.lib``, each
 corner for setup and hold. Every arc of the model is measured from the
 block's pin, so the top's own clock tree, routing and derates are added to it
-by the top's timing. The clock insertion below is signoff-11's, from its
+by the top's timing. The clock insertion below is signoff-12's, from its
 clock report (which lists ``apb_clk`` without judging it). The arc
 tables were read from signoff-02's views, so take the current figures from
 the models.
@@ -261,14 +262,14 @@ the same arrival.
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``core_clk``
-     - 278 to 339
-     - 185 to 238
+     - 273 to 334
+     - 187 to 227
    * - ``rx_clk``
-     - 84 to 88
-     - 53 to 57
+     - 84 to 87
+     - 53 to 56
    * - ``apb_clk``
-     - 296 to 305
-     - 167 to 175
+     - 284 to 294
+     - 162 to 169
 
 Forwarded clocks and TX lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -410,12 +411,12 @@ checks that ``bwf.lef`` matches the GDS and ``bwf_pins.txt``.
 ``make integration-check-test`` shows the check failing on damaged copies of
 the views.
 
-On signoff-11's views, as on those of every run since signoff-05, the
+On signoff-12's views, as on those of every run since signoff-05, the
 abstract matches the GDS and the pin order, the model's lane arrivals lie
 within 1 ps of the block's, and at FF every TX lane meets the DAC's window
-with at least 19.1 ps. At SS the forwarded clocks are high for about 508 ps,
-so the DAC samples 37 ps late in the word, and every TX lane misses the DAC's
-hold side, worst by 15.7 ps from the block's earliest arrivals and by 9.9 ps
+with at least 17.8 ps. At SS the forwarded clocks are high for about 504 ps,
+so the DAC samples 34 ps late in the word, and every TX lane misses the DAC's
+hold side, worst by 11.7 ps from the block's earliest arrivals and by 5.9 ps
 on the model. This is open.
 
 A forwarded clock chain of inverting stages (INVx4, NAND2x1 with tied
@@ -425,10 +426,10 @@ buffers, and the block's own TX window then failed at SS by 7.4 ps. Of
 2,400 such chains timed on that database, none met the window at SS (see
 runs/forward-chain-search.txt), so the chain is three buffers, as in
 signoff-04. A top that needs the DAC's hold side at SS has these choices:
-a DAC whose hold requirement at the falling edge is at most 414 ps at SS
-(the view's 430.5 ps less signoff-11's worst miss of 15.7 ps), a duty-cycle
+a DAC whose hold requirement at the falling edge is at most 418 ps at SS
+(the view's 430.5 ps less signoff-12's worst miss of 11.7 ps), a duty-cycle
 corrector on the forwarded clocks outside the block, or a DAC window defined
-with the clock's measured high time in signoff-11, 508 ps at SS and 480 ps at
+with the clock's measured high time in signoff-12, 504 ps at SS and 481 ps at
 FF.
 
 What the model does not cover
@@ -439,7 +440,7 @@ What the model does not cover
   arcs too.
 * For the same reason, the model shows the lanes more slack against their
   forwarded clock in the ±40 ps window than the block's own timing with
-  derates, which leaves 1.8 ps at SS in signoff-11. Do not close the lanes
+  derates, which leaves 2.2 ps at SS in signoff-12. Do not close the lanes
   against their clock from the model, because that relation is closed inside
   the block at its pins.
 * A clock port's driving cell is not counted in the arcs. With the block's
@@ -459,8 +460,8 @@ What the model does not cover
 * The SRAM macros have only a typical timing view, which serves at both
   corners. These figures rest on it and are estimates: the slack of every
   path into or out of a memory at SS and FF, the hold buffers on memory
-  inputs (339 of 1,523 at FF in signoff-11), the memories' share of the
-  block's 134.7 mW (119.8 mW in signoff-11), and the IR drop, which counts
+  inputs (407 of 1,679 at FF in signoff-12), the memories' share of the
+  block's 135.0 mW (119.8 mW in signoff-12), and the IR drop, which counts
   each memory at 3 mW.
 * The constraint files refer to registers inside the block. They serve for
   timing the netlist with the parasitics, not at the top with the model.

@@ -541,8 +541,8 @@ first north channel (one flop on core_clk and one on apb_clk) and in the
 second east island (core_clk and rx_clk). A change that uses a spare flop on
 its own clock therefore adds no clock wire and no load to any leaf, and the
 flop's clock arrives balanced with the registers around it. Only about one
-leaf in ten is ungated, so without this an island could lie far from every
-leaf that a spare flop may join.
+``core_clk`` leaf in eight is ungated, so without this an island could lie
+far from every leaf that a spare flop may join.
 
 A spare flop that must take its island's other clock joins a leaf of that
 clock as one more sink. The leaf must not be behind a clock gate and must

@@ -3,20 +3,20 @@ bwf,bench_latency_cycles,9
 bwf,bench_stream_end_ns,43436
 bwf,bench_stream_start_ns,11867
 bwf,bench_subcarrier_msps,265.67
-bwf,cell_area_um2,7869.77
+bwf,cell_area_um2,7885.02
 bwf,core_area_um2,39424.3
 bwf,die_area_um2,41887.8
 bwf,excepted_endpoints,424
 bwf,exceptions,25
-bwf,hold_slack_ns,0.003574
+bwf,hold_slack_ns,0.003513
 bwf,max_delays_ns,0.941
 bwf,multicycles,-1
 bwf,period_ns,0.941
-bwf,power_mw,134.695
-bwf,setup_slack_ns,0.001794
+bwf,power_mw,135.013
+bwf,setup_slack_ns,0.002229
 bwf,synth_cells,54315
 bwf,timed_endpoints,29208
-bwf,wire_length_um,350805
+bwf,wire_length_um,352116
 bwf_saturation,bench_latency_cycles,9
 bwf_saturation,bench_stream_end_ns,43436
 bwf_saturation,bench_stream_start_ns,11867
