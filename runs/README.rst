@@ -322,3 +322,17 @@ stage builds the forwarded-clock chains.
      - -
      - -
      - mutants-01.rst
+   * - signoff-12
+     - make signoff of a clean clone of 27a4917 (spare flops on the clock
+       tree), 8 threads, run once to its end
+     - GDS, sign-off (SIGNOFF PASS, 28 checks), views and own checks (all
+       but the integration check pass, the spare report 9 of 9), release run
+       from cb7719a (SIGNOFF PASS, 29 checks, record 20 of 20)
+     - +2.2 (sign-off, TX lanes); worst core_clk +37.6 (calibration solver)
+     - 0
+     - met at SS, TT and FF in func and shift (FF shift +7.5, func +10.2);
+       1,679 hold buffers, 407 on memory inputs
+     - 0
+     - 0
+     - 55,902 cells and 648 spares
+     - signoff-12.rst

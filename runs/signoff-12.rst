@@ -189,6 +189,30 @@ codebook memories 2 and 3, which this tree puts side by side at (97.7, 38.6)
 um. The hold buffers rise by 156, 68 of them on memory inputs, within the
 budget of 1,900 and 500.
 
+Release run
+-----------
+
+The checkout was then moved to cb7719a, which adds the bench's checks at the
+third ``apb_clk`` edge after either reset falls (80e706c), the specification's
+text on accesses before the APB side leaves a core reset, the plan's and the
+integration notes' text on the spare flops and the pending rows, and changes
+nothing that the flow reads. ``signoff run signoff/bwf.toml --release -j 12
+--out ...`` ran there on signoff-12's database, with the ``bwf`` rows that
+signoff-12 renewed in runs/signoff.csv, from 17:41 to 18:11 (1,813 s):
+
+::
+
+   PASS  bench        15 of 15 items passed, 709 s
+   PASS  mutants      2 of 2 items passed, 1765 s
+   PASS  gatesim      20 of 20 items passed, 1805 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bwf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its bench and gate simulation ran the third-edge checks on the RTL, the
+synthesized netlist and the final netlist, and every one passed. Mutants
+stayed at 29 of 30 and 16 of 20 in control. Before the merge the new bench
+also passed gate simulation on signoff-11's netlists (20 of 20).
+
 What was not run
 ----------------
 

@@ -10,7 +10,7 @@ phase correction, which is folded into the beam weights. The block is one flat
 level in ASAP7 at 1.0625 GHz (941 ps), with about 56,000 cells and 20 SRAM
 macros.
 
-![Routed layout, metal layers M2 to M9, the final database of signoff-11, drawn by flow/scripts/route_picture.py](runs/route.png)
+![Routed layout, metal layers M2 to M9, the final database of signoff-12, drawn by flow/scripts/route_picture.py](runs/route.png)
 
 The specification is [doc/interface.rst](doc/interface.rst), the plan with
 floorplan, clocking and budgets is [doc/plan.rst](doc/plan.rst), the review
@@ -22,7 +22,10 @@ and what the top needs to close around the block is in
 
 The current design is release 1.4's: the saturation count of release 1.3
 built from the sources, and 648 spare cells in 27 islands for a later
-metal-only change. Across resets it behaves as follows:
+metal-only change. Each spare flop is a sink of an ungated clock leaf of its
+island's clock, so a change that uses it needs no clock wire.
+
+Across resets the block behaves as follows:
 
 - The APB side is held in reset while the core reset is applied, and
   `apb_pready` and `apb_pslverr` are low from the cycle that ends with the
@@ -42,55 +45,53 @@ specification's third-edge bound, with reads of known values swept across the
 access, and its `guard` run checks the exact return of the stream after an
 abort.
 
-Its full run is signoff-11: `make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record
--j 7"` of a clean clone of 6b556f2 with an empty build folder, run once from
-start to end with no stop and no change ([runs/signoff-11.rst](runs/signoff-11.rst)).
-The flow step passed in 5,003 s, its sign-off step gave **SIGNOFF PASS** (28
+Its full run is signoff-12: `make signoff THREADS=8 SIGNOFF_RUN_ARGS="--record
+-j 7"` of a clean clone of 27a4917 with an empty build folder, run once from
+start to end with no stop and no change ([runs/signoff-12.rst](runs/signoff-12.rst)).
+The flow step passed in 3,405 s, its sign-off step gave **SIGNOFF PASS** (28
 checks) and renewed the `bwf` rows of runs/signoff.csv, and `make signoff`
-ended with "9 passed, 2 failed": the integration check, open since release
-1.1, and the spare report's leaf distance. The release run,
-`signoff run signoff/bwf.toml --release` on the same database from 47b15b9,
-whose bench holds the new checks, gave **SIGNOFF PASS** (29 checks, record 20
-of 20) in 2,291 s.
+ended with "11 passed, 1 failed": the integration check, open since release
+1.1. The release run, `signoff run signoff/bwf.toml --release` on the same
+database from cb7719a, whose bench holds the checks at the third `apb_clk`
+edge, gave **SIGNOFF PASS** (29 checks, record 20 of 20) in 1,813 s.
 
-The design is **not signed off at every target**: two rows below stay open,
-each with its row in `signoff/pending`. The hold-buffer budget that
-signoff-10 missed is met (1,523 and 339 on memory inputs).
+The design is **not signed off at every target**: one row below stays open,
+with its row in `signoff/pending`.
 
 The outline, a die of 289.44 x 144.72 um (die_area_um2 41,888, core 280.80 x
 140.40 um), is a goal of the limits, and the flow builds it from fixed
 figures. Each figure below names its run, described in [runs/](runs/).
-"signoff-11" is the `make signoff` run of 6b556f2, and "release run" is the
-release run of signoff-11's database from 47b15b9.
+"signoff-12" is the `make signoff` run of 27a4917, and "release run" is the
+release run of signoff-12's database from cb7719a.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-11, workload | met |
-| latency to the last word | at most 9, constant | 9, constant | signoff-11, workload | met |
-| bench runs | all pass | 15 of 15 bench items with the new checks; gate simulation 20 of 20 on the synthesized and the final netlist | release run | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20); five survivors, analysed in runs/mutants-01.rst | signoff-11 | met |
-| coverage | 90% of lines and branches | 99.73%, 98.79% | signoff-11 | met |
-| three-column build | latency at most 11, the saturation count checked | 11, count and interrupt checked | `tests/columns3/run.sh` on the sources of 47b15b9, outside signoff-11 | met |
-| cells | about 50,000 | 54,315 synthesized, 55,705 of the function at the end | signoff-11, `design-report` | met |
-| spare cells | 1% to 2% of the function's cells, the plan's bounds | 648 (1.16%) in 27 islands; every cell within 37.15 um of a complete island (limit 40); 4 spare flops of islands west0 and channel_s0 lie 61.3 to 81.6 um from an ungated leaf with room (limit 60) | signoff-11, `spare-report` | open |
-| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-11 | met |
-| setup at SS, TT, FF | WNS ≥ 0 | func +1.8, +5.8, +7.2 ps (TX lanes against their clock); worst `core_clk` path +32.5 ps at SS (calibration solver); shift +813.2 ps at SS | signoff-11 | met |
-| hold at SS, TT, FF | WNS ≥ 0 | func +3.6, +10.7, +9.4 ps; shift +22.3, +17.4, +9.0 ps | signoff-11 | met |
-| hold buffers | at most 1,900, at most 500 on memory inputs | 1,523, 339 on memory inputs (func, FF) | signoff-11, `make hold-buffers` | met |
-| TX lanes at the pins | ±40 ps of their clock | worst window slack 1.8 ps at SS, 7.2 ps at FF | signoff-11, `tx-skew-report`, `lane-report` | met |
-| TX lane to lane skew | 50 ps | 4.8 ps SS, 3.2 ps FF | signoff-11, `lane-report` | met |
-| RX capture margin | positive | 113.7 ps SS, 136.6 ps FF | signoff-11, `lane-report` | met |
-| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 19.1 ps; SS −15.7 ps | signoff-11, `integration-check` | open |
-| core_clk insertion, skew | 350 ps, 80 ps | 339.1, 60.7 ps SS; 237.6, 53.0 ps FF | signoff-11, `clock-report` | met |
-| rx_clk insertion, skew | 350 ps, 80 ps | 88.1, 4.0 ps SS; 56.8, 3.8 ps FF | signoff-11, `clock-report` | met |
-| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-11 | met |
-| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-11 | met |
-| static IR drop | 3% per rail | 2.25% worst rail (15.8 mV, VSS), VDD 1.95% | signoff-11 | met |
-| power | within 1% of release 1.3's 134.76 mW at TT on the workload | 134.695 mW, 14.896 mW outside the memories | signoff-11 | met |
-| SLVT share | at most 28% | 1.81% of the function, 1.79% with the spares | signoff-11, `design-report` | met |
-| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-11, `design-report` | met |
-| scan shift | every chain, chains balanced | 16 chains, 6,487 flops, all shift: 14 core_clk chains of 435, apb_clk 98, rx_clk 299; 54 unused spare flops on none | signoff-11, `scan-shift` | met |
-| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-11, `four-state` | met |
+| subcarrier rate | at least 265.6 Msps | 265.67 Msps | signoff-12, workload | met |
+| latency to the last word | at most 9, constant | 9, constant | signoff-12, workload | met |
+| bench runs | all pass | 15 of 15 bench items, with the checks at the third `apb_clk` edge; gate simulation 20 of 20 on the synthesized and the final netlist | release run | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% (29 of 30), 80% in control (16 of 20); five survivors, analysed in runs/mutants-01.rst | signoff-12, release run | met |
+| coverage | 90% of lines and branches | 99.73%, 98.79% | signoff-12 | met |
+| three-column build | latency at most 11, the saturation count checked | 11, count and interrupt checked | `tests/columns3/run.sh` on the sources of cb7719a, outside signoff-12 | met |
+| cells | about 50,000 | 54,315 synthesized, 55,902 of the function at the end | signoff-12, `design-report` | met |
+| spare cells | 1% to 2% of the function's cells, the plan's bounds | 648 (1.16%) in 27 islands; every cell within 37.15 um of a complete island (limit 40); every spare flop on an ungated leaf of its island's clock, within 29.78 um of it and of a leaf with room of its island's other clock (limit 60) | signoff-12, `spare-report` | met |
+| outline | die_area_um2 at most 41,888 | 289.44 x 144.72 um, 41,888 um² | signoff-12 | met |
+| setup at SS, TT, FF | WNS ≥ 0 | func +2.2, +6.2, +7.5 ps (TX lanes against their clock); worst `core_clk` path +37.6 ps at SS (calibration solver); shift +811.2 ps at SS | signoff-12 | met |
+| hold at SS, TT, FF | WNS ≥ 0 | func +3.5, +10.7, +10.2 ps; shift +15.5, +13.2, +7.5 ps | signoff-12 | met |
+| hold buffers | at most 1,900, at most 500 on memory inputs | 1,679, 407 on memory inputs (func, FF) | signoff-12, `make hold-buffers` | met |
+| TX lanes at the pins | ±40 ps of their clock | worst window slack 2.2 ps at SS, 7.5 ps at FF | signoff-12, `tx-skew-report`, `lane-report` | met |
+| TX lane to lane skew | 50 ps | 4.8 ps SS, 2.9 ps FF | signoff-12, `lane-report` | met |
+| RX capture margin | positive | 115.9 ps SS, 138.7 ps FF | signoff-12, `lane-report` | met |
+| DAC window at the top | the DAC view's ±430.5 ps around the falling edge | FF 17.8 ps; SS −11.7 ps | signoff-12, `integration-check` | open |
+| core_clk insertion, skew | 350 ps, 80 ps | 334.1, 60.7 ps SS; 227.0, 40.3 ps FF | signoff-12, `clock-report` | met |
+| rx_clk insertion, skew | 350 ps, 80 ps | 86.7, 2.5 ps SS; 56.0, 3.0 ps FF | signoff-12, `clock-report` | met |
+| clock pins, slew, capacitance | Liberty and SDC limits | no miss in either mode | signoff-12 | met |
+| routing, DRC, LVS | clean | 0 router violations, no DRC marker outside the stock rules, LVS clean | signoff-12 | met |
+| static IR drop | 3% per rail | 2.71% worst rail (19.0 mV, VDD), VSS 2.71% | signoff-12 | met |
+| power | within 1% of release 1.3's 134.76 mW at TT on the workload | 135.013 mW, 15.215 mW outside the memories | signoff-12 | met |
+| SLVT share | at most 28% | 1.86% of the function, 1.83% with the spares | signoff-12, `design-report` | met |
+| M7 reservation | a third of the tracks | 34.46% of the core width | signoff-12, `design-report` | met |
+| scan shift | every chain, chains balanced | 16 chains, 6,487 flops, all shift: 14 core_clk chains of 435, apb_clk 98, rx_clk 299; 54 unused spare flops on none | signoff-12, `scan-shift` | met |
+| four-state after reset | no unknown control output | 0 of 9 runs fail: RTL, synthesized and final netlist, three reset phases | signoff-12, `four-state` | met |
 
 The block is one flat level, so flat timing across a hierarchy does not
 apply. The memories have typical-only timing views, so their paths, their
@@ -104,8 +105,12 @@ specification's two to four edges, so no check was added
 three-column build, which was not tried. The bench's RX reset sweep after an abort checks the
 stream's return only to the specification's five-edge allowance for the core's
 RX reset, so a return up to that late passes; aborts by an RX FIFO error keep a
-64-cycle bound. The three-column build's calibration is not simulated, and the
-specification's three-column range of `t0` is derived from the RTL.
+64-cycle bound. The APB reset monitors do not count an `apb_clk` edge at
+the instant that a reset input falls, and no run of the bench produces
+that case, so this handling is not exercised. The three-column build's
+calibration is not simulated, and the specification's three-column range of
+`t0` is derived from the RTL. The IR drop of 2.71% leaves the top 0.29% of
+the 3% budget.
 
 ### Earlier releases
 
