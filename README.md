@@ -114,6 +114,11 @@ the 3% budget.
 
 ### Earlier releases
 
+**signoff-11**, the run of 6b556f2 with the same RTL, gave SIGNOFF PASS but
+left four spare flops 61.3 to 81.6 um from an ungated leaf with room
+([runs/signoff-11.rst](runs/signoff-11.rst)). 27a4917 puts the spare flops on
+the tree, and signoff-12 replaces it.
+
 **Release 1.4** as first built, 25b59af, has signoff-10 as its database
 ([runs/signoff-10.rst](runs/signoff-10.rst),
 [runs/release-1.4.rst](runs/release-1.4.rst)). It gave SIGNOFF PASS and met
@@ -167,12 +172,12 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks (11 cores) beside the flow through global
-placement and the spare islands (4 cores). A clean clone of 47b15b9 (the
-repairs, the bench's new checks and the specification) with an empty HOME
-passed 5 of 5 in 812 s beside the sign-off step of signoff-11 (bench,
-mutants and coverage 812 s, flow 348 s, early sign-off 83 s), and a clean
-clone of e657c4e (this release's records) passed 5 of 5 in 760 s on an
-otherwise idle machine. A clean clone of 25b59af (release
+placement and the spare islands (4 cores). A clean clone of e7f1d45
+(signoff-12's records, with the spare flops on the tree and the bench's
+third-edge checks) with an empty HOME passed 5 of 5 in 627 s on an otherwise
+idle machine (bench, mutants and coverage 627 s, flow 253 s, early sign-off
+58 s). Earlier, a clean clone of 47b15b9 passed 5 of 5 in 812 s beside the
+sign-off step of signoff-11. A clean clone of 25b59af (release
 1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
 detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
 s, early sign-off 97 s). A clean clone of 7d0dbbe (signoff-10's records)
