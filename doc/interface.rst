@@ -629,6 +629,11 @@ order.
 - An access whose ``apb_psel`` is first sampled at or before the fourth
   ``apb_clk`` edge after ``core_rst_n`` rises completes with ``apb_pslverr``
   high and does nothing.
+- This, and the error for an access started before the APB side has left the
+  reset, hold where ``apb_rst_n`` is high at the last ``apb_clk`` edge before
+  ``core_rst_n`` rises. Where ``apb_rst_n`` rises after that edge, the APB
+  reset governs: an access that the APB side takes once it has left both
+  resets is performed normally.
 - While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are low,
   from the cycle that ends with the edge that applies the reset.
   After it, ``apb_pready`` is held low until the core's acknowledge reads 0, so

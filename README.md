@@ -33,7 +33,11 @@ Across resets the block behaves as follows:
   before the APB side has left the reset, completes with `apb_pslverr` once
   the APB side has left the reset, and a completion registered at the first
   two `apb_clk` edges after the fall returns the core's answer from before
-  the reset.
+  the reset. The error for an access started before the APB side has left
+  the reset holds where `apb_rst_n` is high at the last `apb_clk`
+  edge before `core_rst_n` rises. Where `apb_rst_n` rises after that edge,
+  the APB reset governs: an access that the APB side takes once it has left
+  both resets is performed normally.
 - The read data and error of an access keep their values through a core
   reset.
 - After an aborted calibration burst, `s_axis_tready` is high again in the
