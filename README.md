@@ -176,11 +176,11 @@ Icarus, KLayout and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the
 | `python3 model/bwf_model.py --selftest` | the reference model's own checks |
 
 `make ci` runs the function checks (11 cores) beside the flow through global
-placement and the spare islands (4 cores). A clean clone of e7f1d45
-(signoff-12's records, with the spare flops on the tree and the bench's
-third-edge checks) with an empty HOME passed 5 of 5 in 627 s on an otherwise
-idle machine (bench, mutants and coverage 627 s, flow 253 s, early sign-off
-58 s). Earlier, a clean clone of 47b15b9 passed 5 of 5 in 812 s beside the
+placement and the spare islands (4 cores). A clean clone of a8aaae9
+(signoff-12's records and sources, with the specification's reset-order
+condition) with an empty HOME passed 5 of 5 in 615 s on an otherwise idle
+machine (bench, mutants and coverage 615 s, flow 210 s, early sign-off 55 s).
+Before it, a clean clone of e7f1d45 passed 5 of 5 in 627 s. Earlier, a clean clone of 47b15b9 passed 5 of 5 in 812 s beside the
 sign-off step of signoff-11. A clean clone of 25b59af (release
 1.4's spares) with an empty HOME passed 5 of 5 in 1,124 s, beside the
 detailed route of signoff-10 (bench, mutants and coverage 1,124 s, flow 480
